@@ -103,17 +103,17 @@ set_false_path -hold -from [get_ports presetn]
 # Crossings between clk and pclk
 # ------------------------------------------------------------------------------
 
-# clk to pclk (acknowledge, core ready, parity flags, Gray-coded tick count):
-# every path ends in a synchronizer. The bound of one core period without clock
+# clk to pclk (acknowledge, core ready, late flag, parity flags, Gray-coded
+# tick count): every path ends in a synchronizer. The bound of one core period without clock
 # latency also keeps the Gray bits within one count of each other.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # clk to pclk: the clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# pclk to clk (request, pending set, target): the request is synchronized and
-# the pending set is held stable by the commit handshake while it is read. The
-# bound keeps those paths to one core period.
+# pclk to clk (request, withdrawal, pending set, target): the request and the
+# withdrawal are synchronized, and the pending set is held stable by the commit
+# handshake while it is read. The bound keeps those paths to one core period.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # pclk to clk: hold has no meaning between asynchronous clocks.

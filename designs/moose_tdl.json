@@ -61,7 +61,8 @@
       "+test=ramp",
       "+test=rounding",
       "+test=random +seed=1",
-      "+test=random_reset +seed=2"
+      "+test=random_reset +seed=2",
+      "+test=commit_cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,6 +15,12 @@ at both levels under ``signoff run --only bench,mutants``. The scan shift
 simulation passes at both levels. The crossing check of a whole sign-off run
 has not been run.
 
+Cases R12 to R16 were found later, by working the commit and reset sequences
+through the plan edge by edge. Their bench run ``commit_cases`` passes in the
+bench check (``signoff run --only design,bench``) on the RTL of the commit
+that adds them. Coverage and mutants were not run again for them at that
+commit.
+
 The findings, their fixes and the runs that cover them are listed below.
 
 .. list-table::
@@ -132,6 +138,71 @@ The findings, their fixes and the runs that cover them are listed below.
        logic is fed from the straps south and west of it.
      - floorplan check in CI
      - floorplan check passes in CI
+   * - R12
+     - A commit is written with ``TARGET`` 100 after tick 101 has been counted.
+       It applies at tick 102 as specified, but software cannot tell that the
+       update landed after the tick it asked for, or that one block of the
+       chip took it later than the others.
+     - low
+     - A read-only ``LATE`` bit (``STATUS`` bit 2, also ``COMMIT`` bit 30) is
+       set at every apply whose tick number differs from ``TARGET`` and
+       cleared at one where it is equal. It is valid once ``BUSY`` reads 0.
+     - bench run ``commit_cases``, part ``late_commit``
+     - fixed, ``LATE`` added
+   * - R13
+     - The reset synchronizer of block A releases on the fifth ``clk`` edge
+       after ``rst_n`` rises and that of block B on the sixth, with ``tick``
+       at 1 on the fifth edge. A counts that tick and B does not, so every
+       later commit with one ``TARGET`` applies one tick apart in the two
+       blocks until the next reset.
+     - medium
+     - Integration rule in the Moose-TDL Interface Specification (section
+       6.4): ``tick`` is 0 at every rising ``clk`` edge from the rise of
+       ``rst_n`` up to and including the sixth edge after it. The fifth and
+       sixth edges follow from the two synchronizer and two pipeline stages
+       of the reset.
+     - bench run ``commit_cases``, part ``reset_release``
+     - rule added
+   * - R14
+     - ``rst_n`` is pulsed for less than one ``clk`` cycle, and a ``COMMIT``
+       write completes before the fall of ``CORE_READY`` has crossed to
+       ``pclk``. The core leaves reset, sees the request still idle and arms,
+       then takes the request raised by the write and applies it at the next
+       tick, although the APB side withdraws it a cycle later.
+     - high
+     - The APB side reports through a synchronized signal that it has seen
+       ``CORE_READY`` low and withdrawn the request. The core arms only when
+       it sees this report and an idle request, so ``CORE_READY`` stays 0
+       until the withdrawal, however short the reset.
+     - bench run ``commit_cases``, part ``reset_commit``, which checks long
+       and one-cycle resets during a commit. The race itself depends on
+       the phase of the synchronizers and does not open in the bench's
+       zero-delay simulation, so the bench does not show the fault.
+     - fixed in the RTL, race not reproduced in simulation (open)
+   * - R15
+     - ``presetn`` asserts while a commit waits for its target in the core. If
+       the pending set could be rewritten before the core drops the request, a
+       tick could copy a mix of old and new values into the active set.
+     - high
+     - None needed. The request falls with ``presetn`` and the core stops
+       waiting by the fourth ``clk`` edge (34 ns), while the first write after
+       the reset completes at least five ``pclk`` periods (100 ns) after
+       ``presetn`` asserts. This holds for any ``pclk`` period above 0.8 of the
+       ``clk`` period, as now stated in the interface specification (section
+       6.2).
+     - bench run ``commit_cases``, part ``apb_reset_commit``
+     - already handled
+   * - R16
+     - The scale is committed from 0x100 to 0x080 in mid-traffic. The active
+       scale changes on the edge that captures the apply vector, twelve cycles
+       before that vector reaches the scale product, so the vectors still in
+       the pipeline would take the new scale.
+     - medium
+     - None needed. ``tdl_output_scale`` delays the scale through eleven
+       registers and the Booth recoding register, so the product switches on
+       the apply vector itself.
+     - bench run ``commit_cases``, part ``scale_align``
+     - already handled
 
 2 Bench runs
 ============
@@ -161,4 +232,14 @@ Run                    Content
 ``rounding``           products on their rounding boundaries
 ``random``             random traffic, profiles and commits
 ``random_reset``       as ``random``, with resets of either domain
+``commit_cases``       five parts, each from its own power-up: ``late_commit`` (targets
+                       on time and already passed, ``LATE`` read once ``BUSY`` falls and
+                       cleared by a core reset, targets across the count wrap, R12),
+                       ``reset_release`` (ticks in the first ``clk`` edges after
+                       ``rst_n`` rises at ten release phases, R13), ``reset_commit``
+                       (``rst_n`` alone, long and for one ``clk`` cycle, while a commit
+                       waits, R14), ``apb_reset_commit`` (``presetn`` alone while the
+                       core holds a commit, then a new profile committed, R15) and
+                       ``scale_align`` (scale and enable switched on one apply vector
+                       in mid-traffic, R16)
 =====================  ==================================================================

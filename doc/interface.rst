@@ -103,6 +103,18 @@ vector captured on the same edge (or the next valid vector after a gap) as the
 apply vector, and clears every parity flag if ``CLEAR_PARITY`` was 1. A commit
 applies once.
 
+At every apply the core also records whether the commit was late. ``LATE`` is
+set to 1 when N differs from ``TARGET`` and to 0 when N equals ``TARGET``. It
+is kept in the ``clk`` domain, cleared by a core reset, and read in
+``STATUS`` and ``COMMIT`` through a two-stage synchronizer. ``LATE`` changes at
+the apply, on the same edge as the acknowledge. ``BUSY`` reads 0 only after
+the acknowledge has crossed to ``pclk``, the fall of the request has crossed
+to ``clk`` and the fall of the acknowledge has crossed to ``pclk`` in turn, so
+by then ``LATE`` has long been stable. It is therefore valid for a commit once
+``BUSY`` reads 0 after it. While ``BUSY`` is 1 a read may show the value of
+the previous apply or of this one, and a commit withdrawn by a core reset
+leaves it at 0.
+
 The pending set has no reset. Every pending register must be written after
 power-up before the first commit, or the active set takes undefined values.
 
@@ -149,8 +161,8 @@ ignored.
 Address            Name              Access          Content
 =================  ================  ==============  ============================================
 0x000              ``ID``            RO              block identifier
-0x004              ``STATUS``        RO              core ready and busy
-0x008              ``COMMIT``        RW              target tick, parity clear, busy
+0x004              ``STATUS``        RO              core ready, busy and late apply
+0x008              ``COMMIT``        RW              target tick, parity clear, busy, late apply
 0x00C              ``TICK_COUNT``    RO              tick count
 0x010              ``PARITY``        RO              sticky parity flags
 0x014              ``SCALE``         RW, pending     output scale
@@ -175,8 +187,11 @@ Register        Bits    Field             Reset          Meaning
 ``STATUS``      0       CORE_READY        0              the core is out of reset and accepts a commit
                                                          (synchronized from ``clk``)
 ``STATUS``      1       BUSY              0 (presetn)    a commit is in progress
+``STATUS``      2       LATE              0 (rst_n)      the last apply came at a tick after ``TARGET``
+                                                         (synchronized from ``clk``)
 ``COMMIT``      15:0    TARGET            none           target tick number
 ``COMMIT``      16      CLEAR_PARITY      none           clear the parity flags at the apply
+``COMMIT``      30      LATE              0 (rst_n)      read only, same as ``STATUS`` bit 2
 ``COMMIT``      31      BUSY              0 (presetn)    read only, same as ``STATUS`` bit 1
 ``TICK_COUNT``  15:0    TICK_COUNT        0 (rst_n)      synchronized tick count
 ``PARITY``      4p + b  PARITY            0 (rst_n)      sticky flag of path p, bank b
@@ -241,33 +256,57 @@ Scale           0x100
 ``rst_n`` asserts asynchronously through the whole reset chain. While it is
 low the core ignores ``in_valid`` and ``tick``, holds ``out_valid`` and
 ``out_data`` at 0, and clears the data path, the tick count, the parity flags,
-the acknowledge and the active set (section 5.5). Vectors in flight are lost.
-The APB side keeps running. ``STATUS.CORE_READY`` falls, and any request is
-withdrawn on the APB side, so a commit in flight when the core reset begins is
-never applied. ``BUSY`` then falls. Reads and writes of the pending set work
-as usual, and ``COMMIT`` writes are refused.
+``LATE``, the acknowledge and the active set (section 5.5). Vectors in flight
+are lost. The APB side keeps running. Reads and writes of the pending set work
+as usual.
+
+A commit is never carried across a core reset. ``CORE_READY`` falls as the
+reset asserts, and once the APB side sees it at 0 it withdraws the request and
+refuses ``COMMIT`` writes. ``BUSY`` then falls. The APB side reports the
+withdrawal back to the core through a synchronizer, and the core keeps
+``CORE_READY`` at 0 until it has seen both that report and the request idle.
+A request that is still up when the core leaves reset is therefore never
+applied. This holds for a commit in flight when the reset begins, for a
+``COMMIT`` write accepted after the reset began but before the APB side saw
+``CORE_READY`` fall, and for an ``rst_n`` pulse of any length, including one
+shorter than a ``clk`` cycle.
 
 The first vector accepted after the reset is the one driven before the fifth
 rising ``clk`` edge after ``rst_n`` rises, and the first tick is counted at the
-same edge. That vector is vector 0, and the delay lines read as zero until
-they have been written since the reset. ``CORE_READY`` reads 1 again once the
-core has seen the request idle. When ``rst_n`` has been low for at least four
-``pclk`` cycles, this is no later than three ``pclk`` cycles after the seventh
-rising ``clk`` edge after ``rst_n`` rises. The pending set survives the
-reset, so software can commit it again.
+same edge. When ``rst_n`` rises too close to the first edge for the reset
+synchronizer, both move to the sixth edge. That vector is vector 0, and the
+delay lines read as zero until they have been written since the reset.
+
+When ``rst_n`` has been low for at least four ``pclk`` cycles, ``CORE_READY``
+reads 1 again no later than three ``pclk`` cycles after the seventh rising
+``clk`` edge after ``rst_n`` rises. After a shorter pulse the withdrawal
+report may arrive later, and ``CORE_READY`` reads 1 no later than eleven
+``pclk`` cycles after ``rst_n`` asserts. The pending set survives the reset,
+so software can commit it again.
 
 6.2 APB reset alone
 -------------------
 
 ``presetn`` resets the bus interface, the request and the ``pclk`` side of the
-synchronizers. The active set, the sample stream, the tick count and the
-parity flags are not affected, and the pending set and the stored ``TARGET``
-and ``CLEAR_PARITY`` keep their values, because the core may still be reading
-them. ``pready`` is 0 until the fifth rising ``pclk`` edge after ``presetn``
+synchronizers. The active set, the sample stream, the tick count, the parity
+flags and ``LATE`` are not affected, and the pending set and the stored
+``TARGET`` and ``CLEAR_PARITY`` keep their values, because the core may still
+be reading them. ``pready`` is 0 until the fifth rising ``pclk`` edge after ``presetn``
 rises. The synchronizers have refilled by then, so the first transfer after
-the reset already sees the core's ``CORE_READY``, ``TICK_COUNT`` and
-``PARITY``. A transfer started in the first cycle after ``presetn`` rises
+the reset already sees the core's ``CORE_READY``, ``LATE``, ``TICK_COUNT``
+and ``PARITY``. A transfer started in the first cycle after ``presetn`` rises
 waits for ``pready`` and then completes normally.
+
+A commit whose request is up when ``presetn`` asserts is cancelled in the
+core. The request falls with ``presetn``, and the core stops waiting for its
+target no later than the fourth rising ``clk`` edge after ``presetn``
+asserts, so only a tick at one of those four edges can still apply it. The
+apply then copies a complete and stable pending set, because the first write
+after the reset completes at the sixth rising ``pclk`` edge after ``presetn``
+rises at the earliest, at least five ``pclk`` periods after it asserted. This
+relies on five ``pclk`` periods being longer than four ``clk`` periods (100 ns
+against 34 ns), which holds for every ``pclk`` period above 0.8 of the ``clk``
+period, that is above 6.8 ns.
 
 6.3 Test mode
 -------------
@@ -276,6 +315,18 @@ With ``test_mode`` at 1 the reset pins of the core, of the APB side and of each
 partition follow the ``rst_n`` and ``presetn`` ports directly, so a value
 shifted through the reset registers never resets a chain. Every clock gate is
 open.
+
+6.4 Several blocks on one reset
+-------------------------------
+
+The four blocks of a chip share ``clk``, ``rst_n`` and ``tick``, and software
+gives them the same ``TARGET``. ``tick`` must be 0 at every rising ``clk``
+edge from the rise of ``rst_n`` up to and including the sixth rising ``clk``
+edge after it, counted at the block that sees ``rst_n`` rise last. Each block
+synchronizes the release on its own, so it counts its first tick at the fifth
+or the sixth edge (section 6.1). A tick at one of those edges could be counted
+by one block and missed by another, and the two would then apply every later
+commit one tick apart until the next reset.
 
 7 Where requests meet
 =====================
@@ -297,7 +348,9 @@ clocks, the order is free, and a testbench must accept each stated outcome.
    * - Commit against its target
      - A tick with number N applies the commit when (N - ``TARGET``) mod
        65,536 < 32,768. A target equal to the next tick number applies at that
-       tick, and a target that has just passed applies at the next tick.
+       tick, and a target that has just passed applies at the next tick. The
+       apply sets ``LATE`` to 1 when N differs from ``TARGET`` and to 0 when
+       it is equal, and ``LATE`` is valid once ``BUSY`` reads 0.
    * - Further ticks while ``BUSY``
      - The commit applies once. Later ticks leave the active set unchanged
        until a new commit.
@@ -310,7 +363,8 @@ clocks, the order is free, and a testbench must accept each stated outcome.
        while ``CORE_READY`` reads 0.
    * - Core reset during a commit
      - The commit is withdrawn and never applied. This includes a ``COMMIT``
-       write accepted after the reset began but before ``CORE_READY`` fell.
+       write accepted after the reset began but before ``CORE_READY`` fell,
+       and an ``rst_n`` pulse shorter than a ``clk`` cycle (section 6.1).
    * - APB reset during a commit
      - A tick captured within the first four ``clk`` edges after ``presetn``
        asserts may apply the commit or not, and the order is free. If it

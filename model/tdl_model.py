@@ -249,6 +249,7 @@ class TdlModel:
         self.apply_tag = False
         self.tick_count = 0
         self.request = None
+        self.late = False
         self.parity_flags = 0
         self.apply_ticks = []
         self.path_outputs = [[(0, 0)] * LANES for _ in range(PATHS)]
@@ -340,6 +341,7 @@ class TdlModel:
                 target, clear_parity = self.request
                 if (self.tick_count - target) & 0xFFFF < 0x8000:
                     self.request = None
+                    self.late = self.tick_count != target
                     self.apply_ticks.append(self.tick_count)
                     self.apply(clear_parity)
 

@@ -567,6 +567,7 @@ def test_target_in_the_future():
     ticks = [0, 1, 0, 1, 0, 0, 1, 0]
     assert steps_until_apply(model, ticks) == [100] * 6 + [200] * 2
     assert model.apply_ticks == [3] and not model.busy
+    assert not model.late
 
 
 @pytest.mark.parametrize("target", [5, 4, 0xFFF0])
@@ -577,6 +578,7 @@ def test_target_just_passed_applies_at_next_tick(target):
     assert model.commit(target)
     assert steps_until_apply(model, [0, 0, 1, 0]) == [100, 100, 200, 200]
     assert model.apply_ticks == [6]
+    assert model.late
 
 
 def test_target_across_wrap():
@@ -586,6 +588,24 @@ def test_target_across_wrap():
     assert model.commit(1)
     assert steps_until_apply(model, [1, 0, 1, 0, 1, 0]) == [100] * 4 + [200] * 2
     assert model.apply_ticks == [1]
+    assert not model.late
+
+
+def test_late_follows_each_apply():
+    model = scaled_model()
+    for _ in range(5):
+        model.step(0, 0, tick=1)
+    assert model.commit(2)
+    model.step(0, 0, tick=1)
+    assert model.apply_ticks == [6] and model.late
+    assert model.commit(8)
+    model.step(0, 0, tick=1)
+    assert model.busy and model.late
+    model.step(0, 0, tick=1)
+    assert model.apply_ticks == [6, 8] and not model.late
+    assert model.commit(8)
+    model.reset()
+    assert not model.late
 
 
 def test_target_half_range_ahead_waits():

@@ -45,8 +45,10 @@ module moose_tdl (
   logic [95:0]           sample_data;
 
   logic                  req_n;
+  logic                  withdrawn;
   logic                  ack;
   logic                  core_ready;
+  logic                  late;
   logic [15:0]           tick_gray;
   logic [15:0]           target;
   logic                  clear_parity;
@@ -126,9 +128,11 @@ module moose_tdl (
     .pslverr          (pslverr),
     .ack              (ack),
     .core_ready       (core_ready),
+    .late             (late),
     .tick_gray        (tick_gray),
     .parity_flags     (parity_flags),
     .req_n            (req_n),
+    .withdrawn        (withdrawn),
     .target           (target),
     .clear_parity     (clear_parity),
     .pending_scale    (pending_scale),
@@ -146,6 +150,7 @@ module moose_tdl (
     .rst_n            (core_rst_n),
     .tick             (tick),
     .req_n            (req_n),
+    .withdrawn        (withdrawn),
     .target           (target),
     .clear_parity     (clear_parity),
     .pending_scale    (pending_scale),
@@ -158,6 +163,7 @@ module moose_tdl (
     .pending_inject   (pending_inject),
     .ack              (ack),
     .core_ready       (core_ready),
+    .late             (late),
     .tick_gray        (tick_gray),
     .err_parity       (path_error),
     .parity_flags     (parity_flags),

@@ -20,11 +20,13 @@ module tdl_apb_regs (
   // Core status, still in the clk domain
   input  logic             ack,
   input  logic             core_ready,
+  input  logic             late,
   input  logic [15:0]      tick_gray,
   input  logic [15:0]      parity_flags,
 
   // Commit request and pending set
   output logic             req_n,
+  output logic             withdrawn,
   output logic [15:0]      target,
   output logic             clear_parity,
   output logic [11:0]      pending_scale,
@@ -52,6 +54,7 @@ module tdl_apb_regs (
 
   logic        ack_sync;
   logic        ready_sync;
+  logic        late_sync;
   logic [15:0] gray_sync;
   logic [15:0] parity_sync;
   logic [15:0] tick_binary;
@@ -105,6 +108,13 @@ module tdl_apb_regs (
     .q     (ready_sync)
   );
 
+  tdl_sync u_late_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (late),
+    .q     (late_sync)
+  );
+
   tdl_sync #(.WIDTH(16)) u_tick_sync (
     .clk   (pclk),
     .rst_n (rst_n),
@@ -154,8 +164,8 @@ module tdl_apb_regs (
   always_comb begin
     case (word)
       ID_WORD:     read_data = ID_CODE;
-      STATUS_WORD: read_data = {30'd0, busy, ready_sync};
-      COMMIT_WORD: read_data = {busy, 14'd0, clear_parity, target};
+      STATUS_WORD: read_data = {29'd0, late_sync, busy, ready_sync};
+      COMMIT_WORD: read_data = {busy, late_sync, 13'd0, clear_parity, target};
       TICK_WORD:   read_data = {16'd0, tick_binary};
       PARITY_WORD: read_data = {16'd0, parity_sync};
       SCALE_WORD:  read_data = {20'd0, pending_scale};
@@ -212,6 +222,18 @@ module tdl_apb_regs (
       req_n <= 1'b1;
     end else if (commit_write) begin
       req_n <= 1'b0;
+    end
+  end
+
+  // Withdrawal report
+  // withdrawn rises on the edge that drops the request and stays high until
+  // CORE_READY is seen again, so no request is raised while it is high. It is
+  // set in reset, when the request is idle as well.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      withdrawn <= 1'b1;
+    end else begin
+      withdrawn <= !ready_sync;
     end
   end
 

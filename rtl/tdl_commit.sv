@@ -9,6 +9,7 @@ module tdl_commit (
 
   // Request and held data from the APB side
   input  logic             req_n,
+  input  logic             withdrawn,
   input  logic [15:0]      target,
   input  logic             clear_parity,
   input  logic [11:0]      pending_scale,
@@ -23,6 +24,7 @@ module tdl_commit (
   // Status towards the APB side
   output logic             ack,
   output logic             core_ready,
+  output logic             late,
   output logic [15:0]      tick_gray,
   input  logic [15:0]      err_parity,
   output logic [15:0]      parity_flags,
@@ -40,6 +42,7 @@ module tdl_commit (
 );
 
   logic               req_n_sync;
+  logic               withdrawn_sync;
   logic               armed;
   logic               due;
   logic               load;
@@ -63,6 +66,18 @@ module tdl_commit (
     .q     (req_n_sync)
   );
 
+  // Withdrawal synchronizer
+  // The core arms only once the APB side reports that it has seen CORE_READY
+  // low and dropped the request. After a short reset a COMMIT write is still
+  // accepted until CORE_READY has crossed, and an idle request alone would
+  // let the core arm ahead of that write.
+  tdl_sync u_withdrawn_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (withdrawn),
+    .q     (withdrawn_sync)
+  );
+
   // Target comparison
   // Both outcomes are prepared from registers, so the tick port only selects
   // between them.
@@ -82,6 +97,7 @@ module tdl_commit (
       tick_count   <= '0;
       tick_gray    <= '0;
       armed        <= 1'b0;
+      late         <= 1'b0;
       ack          <= 1'b0;
       due          <= 1'b0;
       cfg_apply    <= 1'b0;
@@ -91,10 +107,13 @@ module tdl_commit (
         tick_count <= next_number;
       end
       tick_gray    <= tick_count ^ (tick_count >> 1);
-      armed        <= armed | req_n_sync;
+      armed        <= armed | (req_n_sync & withdrawn_sync);
       ack          <= load | (ack & !req_n_sync);
       due          <= armed & !req_n_sync & !ack & !load & (tick ? after_reached : next_reached);
       cfg_apply    <= load;
+      if (load) begin
+        late <= |next_distance;
+      end
       // An error reported in the clearing cycle keeps its flag set.
       parity_flags <= err_parity | (parity_flags & ~{16{load & clear_parity}});
     end

@@ -19,7 +19,7 @@ module moose_tdl_tb;
   localparam int  MAX_ERRORS     = 8;
   localparam real PCLK_HALF_NS   = 10.0;
   localparam real PCLK_PHASE_NS  = 3.333;
-  localparam real WATCHDOG_NS    = 1000000.0;
+  localparam real WATCHDOG_NS    = 3000000.0;
 
   // Crossing windows. A synchronized status lags the core by at least
   // SYNC_MIN_NS (two pclk stages) and at most SYNC_WINDOW_NS. A commit is seen
@@ -32,6 +32,12 @@ module moose_tdl_tb;
   localparam real SETTLE_NS      = 300.0;
   localparam real APB_RESYNC_NS  = 80.0;
   localparam int  PREADY_EDGES   = 5;
+  localparam int  WATCH_SPAN     = 12;
+
+  // A COMMIT write accepted this soon after rst_n falls saw a CORE_READY that
+  // was already stale, and the core withdraws it. A write accepted later
+  // found the core re-armed, which takes longer than this after any reset.
+  localparam real WITHDRAW_NS    = 80.0;
 
   localparam logic [31:0] ID_VALUE = 32'h4D54444C;
 
@@ -57,6 +63,7 @@ module moose_tdl_tb;
   localparam int SYNC_TICKS  = 0;
   localparam int SYNC_PARITY = 1;
   localparam int SYNC_READY  = 2;
+  localparam int SYNC_LATE   = 3;
 
   typedef struct packed {
     logic [10:0]        delay;
@@ -129,6 +136,7 @@ module moose_tdl_tb;
   bit    verbose      = 1'b0;
   bit    before_reset = 1'b1;
   bit    finished     = 1'b0;
+  bit    chained      = 1'b0;
 
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
@@ -210,6 +218,9 @@ module moose_tdl_tb;
   int          parity_loose;
   longint      parity_error_cycle [16];
   int          apply_count;
+  int          apply_number;
+  int          apply_vector;
+  bit          late_flag;
 
   bit          commit_pending;
   realtime     commit_time;
@@ -225,16 +236,20 @@ module moose_tdl_tb;
   int          check_mask;
   int          presetn_edges;
   realtime     presetn_rise_time;
+  realtime     core_reset_time = -1.0e6;
   realtime     last_commit_time;
   bit          pready_check_on;
 
   bit          expected_valid [LATENCY + 1];
   logic [95:0] expected_data  [LATENCY + 1];
   int          expected_index [LATENCY + 1];
+  bit          watch_armed   = 1'b0;
+  int          watch_vector  = -1;
+  int          watch_matched = 0;
 
-  realtime     sync_time  [3][RING];
-  int          sync_value [3][RING];
-  int          sync_head  [3];
+  realtime     sync_time  [4][RING];
+  int          sync_value [4][RING];
+  int          sync_head  [4];
 
   // ---------------------------------------------------------------------------
   // Synchronized status history
@@ -257,6 +272,10 @@ module moose_tdl_tb;
         return 1'b0;
     end
     return 1'b0;
+  endfunction
+
+  function automatic bit late_seen(logic value, realtime from, realtime upto);
+    return !$isunknown(value) && sync_seen(SYNC_LATE, int'(value), 1, from, upto);
   endfunction
 
   function automatic logic [1:0] busy_options();
@@ -486,6 +505,16 @@ module moose_tdl_tb;
       sync_record(SYNC_PARITY, parity_flags);
     end
 
+    apply_number = tick_count;
+    apply_vector = vector_count;
+    late_flag    = tick_count != commit_target;
+    sync_record(SYNC_LATE, late_flag);
+    if (watch_armed) begin
+      watch_armed   = 1'b0;
+      watch_vector  = vector_count;
+      watch_matched = 0;
+    end
+
     commit_pending  = 1'b0;
     busy_mode       = 2;
     busy_settle_end = $realtime + SETTLE_NS;
@@ -531,9 +560,11 @@ module moose_tdl_tb;
     tick_count   = 0;
     parity_flags = 0;
     parity_loose = 0;
+    late_flag    = 1'b0;
     sync_record(SYNC_TICKS, 0);
     sync_record(SYNC_PARITY, 0);
     sync_record(SYNC_READY, 0);
+    sync_record(SYNC_LATE, 0);
 
     // A commit in flight is withdrawn, and BUSY falls once the pclk side sees it.
     commit_pending = 1'b0;
@@ -566,6 +597,8 @@ module moose_tdl_tb;
     commit_clear      = 1'b0;
     commit_known      = 1'b0;
     apply_count       = 0;
+    apply_number      = -1;
+    apply_vector      = -1;
     presetn_edges     = 0;
     presetn_rise_time = -1.0e6;
     last_commit_time  = -1.0e6;
@@ -577,7 +610,7 @@ module moose_tdl_tb;
       for (int field = 0; field < 3; field++)
         pending_written[path][field] = 1'b0;
     end
-    for (int which = 0; which < 3; which++) begin
+    for (int which = 0; which < 4; which++) begin
       sync_head[which] = 0;
       for (int n = 0; n < RING; n++) begin
         sync_time[which][n]  = -1.0e6;
@@ -588,8 +621,10 @@ module moose_tdl_tb;
     check_mask = 1000;
   end
 
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
+    core_reset_time = $realtime;
     model_core_reset();
+  end
 
   always @(posedge clk) begin
     cycle++;
@@ -646,6 +681,10 @@ module moose_tdl_tb;
           $display("  lane %0d: I %0d expected %0d, Q %0d expected %0d", lane,
                    lane_i(out_data, lane), lane_i(expected_data[LATENCY], lane),
                    lane_q(out_data, lane), lane_q(expected_data[LATENCY], lane));
+    end else if (expected_valid[LATENCY] && watch_vector >= 0
+                 && expected_index[LATENCY] >= watch_vector - WATCH_SPAN
+                 && expected_index[LATENCY] <= watch_vector + WATCH_SPAN) begin
+      watch_matched++;
     end
   end
 
@@ -835,9 +874,10 @@ module moose_tdl_tb;
       case (code)
         REG_NONE:       data_ok = read_data === 32'd0;
         REG_ID:         data_ok = read_data === ID_VALUE;
-        REG_STATUS:     data_ok = read_data[31:2] === '0 && allowed(busy_set, read_data[1])
-                                  && allowed(ready_set, read_data[0]);
-        REG_COMMIT:     data_ok = read_data[30:17] === '0 && allowed(busy_set, read_data[31])
+        REG_STATUS:     data_ok = read_data[31:3] === '0 && allowed(busy_set, read_data[1])
+                                  && allowed(ready_set, read_data[0]) && late_seen(read_data[2], from, upto);
+        REG_COMMIT:     data_ok = read_data[29:17] === '0 && allowed(busy_set, read_data[31])
+                                  && late_seen(read_data[30], from, upto)
                                   && (!commit_known || (read_data[16] === commit_clear
                                                         && read_data[15:0] === 16'(commit_target)));
         REG_TICK_COUNT: data_ok = read_data[31:16] === '0 && !$isunknown(read_data)
@@ -857,8 +897,9 @@ module moose_tdl_tb;
         else if (code == REG_ID)
           fail($sformatf("%s: prdata %h, expected %h", name, read_data, ID_VALUE));
         else
-          fail($sformatf("%s: prdata %h not allowed (busy %b, ready %b, ticks %0d, flags %h, target %h)",
-                         name, read_data, busy_set, ready_set, tick_count, parity_flags, commit_target));
+          fail($sformatf("%s: prdata %h not allowed (busy %b, ready %b, ticks %0d, flags %h, target %h, late %b)",
+                         name, read_data, busy_set, ready_set, tick_count, parity_flags, commit_target,
+                         late_flag));
       end
     end
 
@@ -901,13 +942,19 @@ module moose_tdl_tb;
         pending_written[path][2]     = 1'b1;
       end
       REG_COMMIT: begin
-        commit_target    = int'(data[15:0]);
-        commit_clear     = data[16];
-        commit_known     = 1'b1;
-        commit_pending   = 1'b1;
-        commit_time      = $realtime;
-        last_commit_time = $realtime;
-        busy_mode        = 1;
+        commit_target = int'(data[15:0]);
+        commit_clear  = data[16];
+        commit_known  = 1'b1;
+        if ($realtime - core_reset_time < WITHDRAW_NS) begin
+          commit_pending  = 1'b0;
+          busy_mode       = 2;
+          busy_settle_end = $realtime + SETTLE_NS;
+        end else begin
+          commit_pending   = 1'b1;
+          commit_time      = $realtime;
+          last_commit_time = $realtime;
+          busy_mode        = 1;
+        end
       end
       default: ;
     endcase
@@ -1113,6 +1160,83 @@ module moose_tdl_tb;
     wait_idle();
   endtask
 
+  // A STATUS read whose setup edge comes after the deadline must show
+  // CORE_READY. The setup edge is taken as one and a half pclk cycles before
+  // the read returns, about half a cycle early, so the check errs towards a pass.
+  task automatic wait_core_ready_by(input realtime deadline);
+    logic [31:0] status;
+    for (int poll = 0; poll < 60; poll++) begin
+      apb_read(ADDR_STATUS, status);
+      if (status[0] === 1'b1)
+        return;
+      if ($realtime - 3.0 * PCLK_HALF_NS > deadline) begin
+        fail($sformatf("CORE_READY still 0 at %0.1f ns, due by %0.1f ns", $realtime, deadline));
+        return;
+      end
+    end
+    fail("CORE_READY never rose");
+  endtask
+
+  task automatic expect_window();
+    wait_cycles(LATENCY + WATCH_SPAN + 2);
+    if (watch_matched != 2 * WATCH_SPAN + 1)
+      fail($sformatf("%0d of %0d vectors around the apply vector %0d matched",
+                     watch_matched, 2 * WATCH_SPAN + 1, watch_vector));
+    watch_vector = -1;
+  endtask
+
+  task automatic send_ticks(input int count);
+    tick_request = count;
+    wait (tick_request == 0);
+    @(posedge clk);
+  endtask
+
+  task automatic read_tick_count(output int value);
+    logic [31:0] data;
+    apb_read(ADDR_TICK_COUNT, data);
+    value = int'(data[15:0]);
+  endtask
+
+  // LATE must hold its final value in the first STATUS read that shows BUSY low.
+  task automatic wait_idle_late(input bit expected);
+    logic [31:0] status;
+    for (int poll = 0; poll < 60; poll++) begin
+      apb_read(ADDR_STATUS, status);
+      if (status[1] === 1'b0) begin
+        if (status[2] !== expected)
+          fail($sformatf("STATUS.LATE %b once BUSY fell, expected %b", status[2], expected));
+        return;
+      end
+    end
+    fail("BUSY never fell");
+  endtask
+
+  task automatic expect_late(input bit expected);
+    logic [31:0] status;
+    apb_read(ADDR_STATUS, status);
+    if (status[2] !== expected)
+      fail($sformatf("STATUS.LATE %b, expected %b", status[2], expected));
+  endtask
+
+  task automatic expect_tick_count(input int expected);
+    int value;
+    read_tick_count(value);
+    if (value != expected)
+      fail($sformatf("TICK_COUNT %0d, expected %0d", value, expected));
+  endtask
+
+  task automatic expect_apply(input int previous_applies, input int number);
+    if (apply_count != previous_applies + 1)
+      fail($sformatf("bench: %0d applies since the commit, expected 1", apply_count - previous_applies));
+    else if (apply_number != number)
+      fail($sformatf("bench: commit applied at tick %0d, expected %0d", apply_number, number));
+  endtask
+
+  task automatic expect_no_apply(input int previous_applies);
+    if (apply_count != previous_applies)
+      fail("bench: a withdrawn or stale commit was applied in the model");
+  endtask
+
   task automatic load_defaults();
     write_scale(12'h100);
     for (int path = 0; path < 4; path++)
@@ -1230,7 +1354,9 @@ module moose_tdl_tb;
     auto_tick   = 1'b0;
     wait_cycles(LATENCY + 6);
     read_all_registers();
-    if (!finished) begin
+    if (chained) begin
+      $display("%0s: part ends at cycle %0d with %0d errors", test_name, cycle, error_count);
+    end else if (!finished) begin
       finished = 1'b1;
       $display("%0s: %0d cycles, %0d vectors, %0d applies, %0d errors",
                test_name, cycle, vector_count, apply_count, error_count);
@@ -2043,6 +2169,413 @@ module moose_tdl_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: targets already passed, STATUS.LATE and the count wrap
+  // ---------------------------------------------------------------------------
+
+  task automatic test_late_commit();
+    bit accepted;
+    int previous_applies;
+    int count;
+    int target;
+
+    stream_mode = 1;
+    bring_up();
+    write_profile(0, make_profile(6,  90, 16'h2000, 16'hF000, 0, 1'b1, 1'b0));
+    write_profile(1, make_profile(19, 10, 16'hE400, 16'h0C00, 0, 1'b1, 1'b0));
+    apply_now();
+    expect_late(1'b0);
+    send_ticks(12);
+    wait_cycles(40);
+
+    // target equal to the count read, then five behind it
+    for (int behind = 0; behind <= 5; behind += 5) begin
+      read_tick_count(count);
+      if (count != tick_count)
+        fail($sformatf("TICK_COUNT %0d at rest, expected %0d", count, tick_count));
+      write_profile(0, make_profile(7 + behind, 40 + behind, 16'h1800 + behind, 16'h0A00, 0, 1'b1, 1'b0));
+      previous_applies = apply_count;
+      commit(count - behind, 1'b0, accepted);
+      if (!accepted)
+        fail("commit refused");
+      #(SEEN_NS + 10.0);
+      watch_armed = 1'b1;
+      send_tick();
+      expect_apply(previous_applies, (count + 1) & 16'hFFFF);
+      wait_idle_late(1'b1);
+      expect_late(1'b1);
+      expect_window();
+    end
+
+    // target four ticks ahead applies at that tick alone
+    read_tick_count(count);
+    target = (count + 4) & 16'hFFFF;
+    write_profile(1, make_profile(25, 200, 16'h1C00, 16'hF400, 0, 1'b1, 1'b0));
+    previous_applies = apply_count;
+    commit(target, 1'b0, accepted);
+    #(SEEN_NS + 10.0);
+    for (int number = 1; number <= 4; number++) begin
+      if (apply_count != previous_applies)
+        fail("bench: commit applied before its target");
+      send_tick();
+      wait_cycles(random_range(3, 15));
+      read_only(ADDR_STATUS);
+      watch_armed = number == 3;
+    end
+    expect_apply(previous_applies, target);
+    wait_idle_late(1'b0);
+    expect_late(1'b0);
+    expect_window();
+
+    // LATE set again, then cleared by a core reset
+    read_tick_count(count);
+    write_profile(2, make_profile(3, 17, 16'h2400, 16'h0000, 0, 1'b1, 1'b0));
+    previous_applies = apply_count;
+    commit(count - 1, 1'b0, accepted);
+    #(SEEN_NS + 10.0);
+    send_tick();
+    expect_apply(previous_applies, (count + 1) & 16'hFFFF);
+    wait_idle_late(1'b1);
+    core_reset_pulse(300.0);
+    wait_core_ready();
+    expect_late(1'b0);
+    wait_idle();
+
+    // Target 0 seen from 65,533 is ahead, so it waits for the wrap. The
+    // count is driven there by back-to-back ticks, with the stream paused to
+    // keep the run short.
+    stream_mode = 0;
+    send_ticks(65533 - tick_count);
+    stream_mode = 1;
+    wait_cycles(40);
+    expect_tick_count(65533);
+    write_profile(0, make_profile(9,  60, 16'h2000, 16'h0800, 0, 1'b1, 1'b0));
+    write_profile(3, make_profile(14, 5,  16'hE000, 16'h1000, 0, 1'b1, 1'b0));
+    previous_applies = apply_count;
+    commit(0, 1'b0, accepted);
+    if (!accepted)
+      fail("commit refused");
+    #(SEEN_NS + 10.0);
+    for (int number = 0; number < 2; number++) begin
+      send_tick();
+      wait_cycles(12);
+      read_only(ADDR_STATUS);
+    end
+    if (apply_count != previous_applies)
+      fail("bench: target 0 applied before the wrap");
+    send_tick();
+    expect_apply(previous_applies, 0);
+    wait_idle_late(1'b0);
+    expect_tick_count(0);
+
+    // a target just behind the wrap applies at the next tick
+    send_ticks(2);
+    wait_cycles(30);
+    write_profile(3, make_profile(15, 250, 16'h1000, 16'hE800, 0, 1'b1, 1'b0));
+    previous_applies = apply_count;
+    commit(65533, 1'b0, accepted);
+    #(SEEN_NS + 10.0);
+    send_tick();
+    expect_apply(previous_applies, 3);
+    wait_idle_late(1'b1);
+    wait_cycles(30);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: first ticks after rst_n rises, at ten release phases
+  // ---------------------------------------------------------------------------
+
+  // Every release phase is run with three tick patterns: the fourth and sixth
+  // edges, the fourth and seventh (the multi-block rule kept), and the fourth
+  // alone. A fourth-edge tick must never count.
+  task automatic test_reset_release();
+    longint  release_cycle;
+    realtime offset;
+    int      counts [10][3];
+    int      expected;
+    int      previous_applies;
+    bit      accepted;
+
+    stream_mode = 1;
+    bring_up();
+    for (int phase = 0; phase < 10; phase++) begin
+      for (int tick_pattern = 0; tick_pattern < 3; tick_pattern++) begin
+        offset = period_ns * (real'(phase) + 0.5) / 10.0;
+        @(posedge clk);
+        #2;
+        rst_n = 1'b0;
+        #(120.0);
+        @(posedge clk);
+        #(offset);
+        rst_n             = 1'b1;
+        release_cycle     = cycle;
+        scheduled_tick[0] = release_cycle + 4;
+        scheduled_tick[1] = tick_pattern == 2 ? -1 : release_cycle + 6 + tick_pattern;
+        wait_cycles(40);
+
+        expected = tick_pattern == 2 ? 0 : 1;
+        read_tick_count(counts[phase][tick_pattern]);
+        if (counts[phase][tick_pattern] != expected)
+          fail($sformatf("release phase %0.3f ns, tick pattern %0d: TICK_COUNT %0d, expected %0d",
+                         offset, tick_pattern, counts[phase][tick_pattern], expected));
+
+        // commit to the next tick number
+        wait_core_ready();
+        wait_idle();
+        write_profile(phase % 4, make_profile(3 + phase + tick_pattern, 25 * phase, 16'h2000 - 16'h0100 * phase,
+                                              16'h0400 * tick_pattern, 0, 1'b1, 1'b0));
+        previous_applies = apply_count;
+        commit(expected + 1, 1'b0, accepted);
+        if (!accepted)
+          fail("commit refused");
+        #(SEEN_NS + 10.0);
+        send_tick();
+        expect_apply(previous_applies, expected + 1);
+        wait_idle_late(1'b0);
+        wait_cycles(30);
+        expect_tick_count(expected + 1);
+      end
+    end
+
+    for (int phase = 1; phase < 10; phase++)
+      for (int tick_pattern = 0; tick_pattern < 3; tick_pattern++)
+        if (counts[phase][tick_pattern] != counts[0][tick_pattern])
+          fail($sformatf("TICK_COUNT of tick pattern %0d depends on the release phase", tick_pattern));
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: rst_n alone while a commit waits for a far target
+  // ---------------------------------------------------------------------------
+
+  task automatic test_reset_commit();
+    logic [31:0] status;
+    bit          accepted;
+    int          previous_applies;
+    int          old_target;
+    int          target;
+    realtime     deadline;
+
+    stream_mode = 1;
+    bring_up();
+    for (int path = 0; path < 4; path++)
+      write_profile(path, make_profile(2 + 5 * path, 30 * path, 16'h1000, 16'h0800, 0, 1'b1, 1'b0));
+    apply_now();
+    wait_cycles(30);
+
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      for (int path = 0; path < 4; path++)
+        write_profile(path, make_profile(40 + 3 * path + pulse, 200 - 20 * path, 16'hE000 + 16'h0400 * pulse,
+                                         16'h1800, 0, 1'b1, 1'b0));
+      write_scale(12'h0C0 + 12'h028 * pulse);
+      previous_applies = apply_count;
+      old_target       = (tick_count + 100) & 16'hFFFF;
+      commit(old_target, 1'b0, accepted);
+      if (!accepted)
+        fail("commit refused");
+      #(SEEN_NS + 10.0);
+      send_ticks(3);
+      read_only(ADDR_STATUS);
+
+      if (pulse == 0) begin
+        // Long reset. BUSY falls and COMMIT is refused while rst_n is still low.
+        fork
+          core_reset_pulse(700.0);
+          begin
+            wait (rst_n === 1'b0);
+            #(100.0);
+            wait_idle();
+            apb_read(ADDR_STATUS, status);
+            if (status[0] !== 1'b0)
+              fail("CORE_READY read 1 while rst_n was low");
+            write_expect(ADDR_COMMIT, 32'(old_target), 1'b1);
+            read_only(delay_address(1));
+            if (rst_n !== 1'b0)
+              fail("bench: rst_n rose before the COMMIT write in reset");
+          end
+        join
+        wait_cycles(7);
+        deadline = $realtime + 6.0 * PCLK_HALF_NS;
+      end else if (pulse == 1) begin
+        // rst_n low for one clk cycle
+        @(posedge clk);
+        #2;
+        rst_n = 1'b0;
+        @(posedge clk);
+        #2;
+        rst_n = 1'b1;
+        write_expect(ADDR_COMMIT, 32'(old_target), 1'b1);
+        deadline = core_reset_time + 22.0 * PCLK_HALF_NS;
+      end else begin
+        // rst_n low between two clk edges
+        @(posedge clk);
+        #2;
+        rst_n = 1'b0;
+        #3;
+        rst_n = 1'b1;
+        write_expect(ADDR_COMMIT, 32'(old_target), 1'b1);
+        deadline = core_reset_time + 22.0 * PCLK_HALF_NS;
+      end
+      wait_core_ready_by(deadline);
+      wait_idle();
+
+      // the count restarts at 0, so run it well past the old target
+      send_ticks(old_target + 20);
+      wait_cycles(30);
+      expect_no_apply(previous_applies);
+      read_only(ADDR_STATUS);
+
+      // a new commit applies at its target
+      previous_applies = apply_count;
+      target           = (tick_count + 3) & 16'hFFFF;
+      commit(target, 1'b0, accepted);
+      if (!accepted)
+        fail("commit after the reset refused");
+      #(SEEN_NS + 10.0);
+      for (int number = 0; number < 3; number++) begin
+        send_tick();
+        wait_cycles(6);
+      end
+      expect_apply(previous_applies, target);
+      wait_idle_late(1'b0);
+      wait_cycles(40);
+    end
+
+    // A COMMIT written in the first pclk cycle after a short reset is still
+    // accepted, and must be withdrawn even with a tick at every edge.
+    write_profile(0, make_profile(60, 0, 16'h3000, 16'h0000, 0, 1'b1, 1'b0));
+    previous_applies = apply_count;
+    @(posedge pclk);
+    #1;
+    rst_n = 1'b0;
+    #3;
+    rst_n        = 1'b1;
+    tick_request = 40;
+    commit(1, 1'b0, accepted);
+    wait (tick_request == 0);
+    wait_cycles(20);
+    expect_no_apply(previous_applies);
+    wait_core_ready_by(core_reset_time + 22.0 * PCLK_HALF_NS);
+    wait_idle();
+    apply_now();
+    wait_cycles(40);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: presetn alone while the core holds a commit
+  // ---------------------------------------------------------------------------
+
+  task automatic test_apb_reset_commit();
+    logic [31:0] status;
+    bit          accepted;
+    int          previous_applies;
+    int          target;
+
+    stream_mode = 1;
+    bring_up();
+    for (int path = 0; path < 4; path++)
+      write_profile(path, make_profile(4 + 6 * path, 50 * path, 16'h1400, 16'hFC00 + 16'h0200 * path,
+                                       0, 1'b1, 1'b0));
+    write_scale(12'h0E0);
+    apply_now();
+    wait_cycles(30);
+
+    // old profile committed to a target ahead
+    for (int path = 0; path < 4; path++)
+      write_profile(path, make_profile(30 + 2 * path, 255 - 40 * path, 16'hE800, 16'h0C00, 0, 1'b1, 1'b0));
+    write_scale(12'h180);
+    previous_applies = apply_count;
+    target           = (tick_count + 4) & 16'hFFFF;
+    commit(target, 1'b0, accepted);
+    if (!accepted)
+      fail("commit refused");
+    #(SEEN_NS + 10.0);
+    send_tick();
+    wait_cycles(10);
+    read_only(ADDR_STATUS);
+
+    // Ticks inside the presetn pulse come after its first four clk edges,
+    // where the commit must no longer apply.
+    fork
+      apb_reset_pulse(300.0);
+      begin
+        wait (presetn === 1'b0);
+        #(70.0);
+        send_ticks(6);
+        if (presetn !== 1'b0)
+          fail("bench: presetn rose before the ticks inside it");
+      end
+    join
+
+    // new profile written without a commit, ticks past the old target
+    apb_read(ADDR_STATUS, status);
+    if (status[1] !== 1'b0)
+      fail("BUSY read 1 after presetn");
+    for (int path = 0; path < 4; path++)
+      write_profile(path, make_profile(12 + 7 * path, 100 + 30 * path, 16'h0C00, 16'hF000, 0, 1'b1, 1'b0));
+    write_scale(12'h0A0);
+    read_only(ADDR_COMMIT);
+    for (int count = 0; count < 8; count++) begin
+      send_tick();
+      wait_cycles(random_range(4, 12));
+    end
+    expect_no_apply(previous_applies);
+    read_all_registers();
+    wait_cycles(30);
+
+    // the new profile applies whole at its own target
+    previous_applies = apply_count;
+    target           = (tick_count + 2) & 16'hFFFF;
+    commit(target, 1'b0, accepted);
+    if (!accepted)
+      fail("commit after presetn refused");
+    #(SEEN_NS + 10.0);
+    send_tick();
+    wait_cycles(6);
+    send_tick();
+    expect_apply(previous_applies, target);
+    wait_idle_late(1'b0);
+    wait_cycles(40);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: scale and enable switched on one apply vector
+  // ---------------------------------------------------------------------------
+
+  // Path 1 joins path 0 with the same delay and gain while the scale halves,
+  // so the level holds except on the apply vector, where the re-enabled path
+  // still gives zero.
+  task automatic test_scale_align();
+    int scales [$];
+
+    stream_mode = 1;
+    bring_up();
+    write_profile(0, make_profile(5, 0, 16'h4000, 16'h0000, 0, 1'b1, 1'b0));
+    write_scale(12'h100);
+    apply_now();
+    wait_cycles(30);
+
+    write_profile(1, make_profile(5, 0, 16'h4000, 16'h0000, 0, 1'b1, 1'b0));
+    write_scale(12'h080);
+    watch_armed = 1'b1;
+    apply_now();
+    expect_window();
+
+    // scale alone
+    scales = '{12'h0C3, 12'h07F, 12'h1FF, 12'h081};
+    foreach (scales[i]) begin
+      wait_cycles(random_range(5, 30));
+      write_scale(scales[i]);
+      watch_armed = 1'b1;
+      apply_now();
+      expect_window();
+    end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -2054,17 +2587,35 @@ module moose_tdl_tb;
     void'(random32());
     $display("moose_tdl_tb: test %0s, seed %0d, TAPS %0d", test_name, seed, TAPS);
     case (test_name)
-      "workload":    test_workload();
-      "reconfig":    test_reconfig();
-      "commit":      test_commit();
-      "apb_reset":   test_apb_reset();
-      "core_reset":  test_core_reset();
-      "gaps":        test_gaps();
-      "limits":      test_limits();
-      "ramp":        test_ramp();
-      "rounding":    test_rounding();
-      "random":      test_random(1'b0);
-      "random_reset": test_random(1'b1);
+      "workload":         test_workload();
+      "reconfig":         test_reconfig();
+      "commit":           test_commit();
+      "apb_reset":        test_apb_reset();
+      "core_reset":       test_core_reset();
+      "gaps":             test_gaps();
+      "limits":           test_limits();
+      "ramp":             test_ramp();
+      "rounding":         test_rounding();
+      "random":           test_random(1'b0);
+      "random_reset":     test_random(1'b1);
+      "late_commit":      test_late_commit();
+      "reset_release":    test_reset_release();
+      "reset_commit":     test_reset_commit();
+      "apb_reset_commit": test_apb_reset_commit();
+      "scale_align":      test_scale_align();
+
+      // The bench is held to twelve runs, so the five commit and reset
+      // cases share one, each starting from its own power-up.
+      "commit_cases": begin
+        chained = 1'b1;
+        test_late_commit();
+        test_reset_release();
+        test_reset_commit();
+        test_apb_reset_commit();
+        chained = 1'b0;
+        test_scale_align();
+      end
+
       default: begin
         fail($sformatf("unknown test %0s", test_name));
         finish_run();
