@@ -51,8 +51,13 @@ export LOGS     = $(OUT)/logs
 export REPORTS  = $(OUT)/reports
 
 include flow/$(LEVEL).mk
+include flow/route.mk
+include flow/checks.mk
 
-RTL_FILES = $(wildcard $(RTL_DIR)/*.sv)
+CTS_SCRIPT ?= flow/cts.tcl
+
+# The level's own RTL, as its design file lists it, decides its stamp
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(LEVEL).json"))["files"]))')
 STAGE_RUN = mkdir -p $(LOGS) $(REPORTS) && /usr/bin/time -f '%e s wall, %M kB peak' -o $(LOGS)/$(1).time
 
 # ------------------------------------------------------------------------------
@@ -72,13 +77,15 @@ $(STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): sources changed"; fi
 endef
 
-$(eval $(call stamp_rule,grade,$(GRADE_SCRIPT)))
 $(eval $(call stamp_rule,synth,$(RTL_FILES) flow/synth.tcl))
 $(eval $(call stamp_rule,floorplan,flow/floorplan.py flow/session.py))
 $(eval $(call stamp_rule,pdn,flow/pdn.tcl))
 $(eval $(call stamp_rule,place,flow/place.tcl $(SDC_FILE)))
 $(eval $(call stamp_rule,abstract,flow/abstract.tcl))
-$(eval $(call stamp_rule,cts,flow/cts.tcl $(SDC_FILE)))
+$(eval $(call stamp_rule,cts,$(CTS_SCRIPT) $(SDC_FILE)))
+$(eval $(call stamp_rule,global_route,flow/global_route.tcl flow/timing_session.tcl flow/route.mk))
+$(eval $(call stamp_rule,route,flow/route.tcl flow/timing_session.tcl flow/route.mk))
+$(eval $(call stamp_rule,eco,flow/eco.tcl flow/timing_session.tcl flow/route.mk))
 $(eval $(call stamp_rule,scan,flow/scan.py flow/session.py $(SDC_FILE)))
 
 # ------------------------------------------------------------------------------
@@ -95,7 +102,14 @@ abstract: $(ABSTRACT_VIEWS)
 image: $(OUT)/4_place.png
 congestion: $(REPORTS)/4_place_congestion.rpt
 
-$(GRADE_LIBS) &: $(STAMPS)/grade.sha
+# The graded views are shared by every build folder, so their stamp lives
+# beside them.
+$(GRADE_DIR)/grade.sha: FORCE
+	@mkdir -p $(GRADE_DIR)
+	@cat $(GRADE_SCRIPT) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage grade: sources changed"; fi
+
+$(GRADE_LIBS) &: $(GRADE_DIR)/grade.sha
 	$(PYTHON) $(GRADE_SCRIPT)
 	test -s $(STD_LIB_SLOW) && test -s $(SRAM_LIB_SLOW)
 
@@ -120,9 +134,25 @@ $(REPORTS)/4_place_congestion.rpt: $(OUT)/4_place.odb flow/congestion.tcl
 
 $(ABSTRACT_VIEWS) &: $(OUT)/5_scan.odb $(STAMPS)/abstract.sha
 	for corner in $(ABSTRACT_CORNERS); do \
-	  $(call STAGE_RUN,5_abstract_$$corner) env CORNER=$$corner \
+	  $(call STAGE_RUN,5_abstract_$$corner) env CORNER=$$corner ABSTRACT_SOURCE=5_scan ABSTRACT_NAME=5_abstract \
 	    $(OPENROAD) -no_init -exit flow/abstract.tcl 2>&1 | tee $(LOGS)/5_abstract_$$corner.log; \
 	done
+
+# Views of the routed partition, one session for each corner
+ROUTED_VIEWS = $(if $(ABSTRACT_CORNERS),$(OUT)/9_views/$(DESIGN_NAME).lef $(OUT)/9_views/$(DESIGN_NAME).gds \
+               $(foreach corner,$(ABSTRACT_CORNERS),$(OUT)/9_views/$(DESIGN_NAME)_$(corner).lib))
+
+.PHONY: views
+views: $(ROUTED_VIEWS)
+
+ifneq ($(ROUTED_VIEWS),)
+$(ROUTED_VIEWS) &: $(OUT)/9_final.odb $(OUT)/9_final.gds $(STAMPS)/abstract.sha
+	for corner in $(ABSTRACT_CORNERS); do \
+	  $(call STAGE_RUN,9_views_$$corner) env CORNER=$$corner ABSTRACT_SOURCE=9_final ABSTRACT_NAME=9_views \
+	    $(OPENROAD) -no_init -exit flow/abstract.tcl 2>&1 | tee $(LOGS)/9_views_$$corner.log; \
+	done
+	cp $(OUT)/9_final.gds $(OUT)/9_views/$(DESIGN_NAME).gds
+endif
 
 clean:
 	rm -rf $(OUT)
@@ -130,7 +160,7 @@ clean:
 # A partition's views are made by its own run of this file
 ifneq ($(BLOCK_VIEWS),)
 $(BLOCK_VIEWS) &: FORCE
-	$(MAKE) --no-print-directory LEVEL=$(BLOCK_LEVEL) OUT=build/flow/$(BLOCK_LEVEL) abstract
+	$(MAKE) --no-print-directory LEVEL=$(BLOCK_LEVEL) OUT=build/flow/$(BLOCK_LEVEL) $(PARTITION_STAGE)
 endif
 
 FORCE:
@@ -142,11 +172,28 @@ FORCE:
 .PHONY: scan scan-sim
 scan: $(OUT)/5_scan.odb
 
-.PHONY: cts
+.PHONY: cts global-route route eco gds
 cts: $(OUT)/6_cts.odb
+global-route: $(OUT)/7_global_route.odb
+route: $(OUT)/8_route.odb
+eco: $(OUT)/9_final.odb
+gds: $(OUT)/9_final.gds
+
+$(OUT)/7_global_route.odb: $(OUT)/6_cts.odb $(STAMPS)/global_route.sha
+	$(call STAGE_RUN,7_global_route) $(OPENROAD) -no_init -exit flow/global_route.tcl 2>&1 | tee $(LOGS)/7_global_route.log
+
+$(OUT)/8_route.odb: $(OUT)/7_global_route.odb $(STAMPS)/route.sha
+	$(call STAGE_RUN,8_route) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
+
+$(OUT)/9_final.odb: $(OUT)/8_route.odb $(STAMPS)/eco.sha
+	$(call STAGE_RUN,9_eco) $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+
+$(OUT)/9_final.gds: $(OUT)/9_final.odb flow/stream.py
+	$(call STAGE_RUN,9_stream) $(PYTHON_EXE) flow/stream.py 2>&1 | tee $(LOGS)/9_stream.log
+
 
 $(OUT)/6_cts.odb: $(OUT)/5_scan.odb $(STAMPS)/cts.sha
-	$(call STAGE_RUN,6_cts) $(OPENROAD) -no_init -exit flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
+	$(call STAGE_RUN,6_cts) $(OPENROAD) -no_init -exit $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/6_cts.log
 
 $(OUT)/5_scan.odb $(OUT)/5_scan.v $(REPORTS)/5_scan_chains.rpt &: $(OUT)/4_place.odb $(STAMPS)/scan.sha
 	$(call STAGE_RUN,5_scan) $(OPENROAD) -python -exit flow/scan.py 2>&1 | tee $(LOGS)/5_scan.log
@@ -161,6 +208,11 @@ scan-sim: $(OUT)/5_scan.odb
 	$(call STAGE_RUN,5_scan_sim) $(PYTHON) scripts/scan_shift_sim.py \
 	  --netlist $(OUT)/5_scan.v --chains $(REPORTS)/5_scan_chains.rpt $(SCAN_BLOCK_ARGS) \
 	  --work $(OUT)/scan_sim --threads $(THREADS) 2>&1 | tee $(LOGS)/5_scan_sim.log
+
+# Any OpenROAD script with the level's settings, for reports and probes
+.PHONY: openroad-script
+openroad-script:
+	$(OPENROAD) -no_init -exit $(SCRIPT)
 
 # ------------------------------------------------------------------------------
 # Stages by level name
@@ -178,6 +230,45 @@ $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))):
 flow:
 	$(MAKE) --no-print-directory LEVEL=tdl_path place image abstract
 	$(MAKE) --no-print-directory LEVEL=moose_tdl place image
+
+# ------------------------------------------------------------------------------
+# Sign-off: both levels to GDS, the command and the own checks
+# ------------------------------------------------------------------------------
+
+# The partition is routed and its views are written before the top starts.
+# Every check runs even when an earlier one fails, and the target fails if
+# any did.
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff layouts own-checks trunks
+signoff:
+	mkdir -p build
+	/usr/bin/time -f '%e s wall' -o build/signoff_wall.txt $(MAKE) --no-print-directory signoff-steps
+	@echo "make signoff: $$(cat build/signoff_wall.txt)"
+
+layouts:
+	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(SIGNOFF_THREADS) gds views
+	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(SIGNOFF_THREADS) PARTITION_STAGE=views gds
+
+.PHONY: signoff-steps
+signoff-steps: layouts
+	status=0; \
+	signoff run signoff/tdl_path.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/moose_tdl.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: test-four-state trunks flat-timing flat-clock utilization test-checks
+	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=4 scan-sim
+	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=4 PARTITION_STAGE=views scan-sim
+
+# Trunk segments of the routed trees, with the global router's dropped rules
+trunks:
+	for level in $(LEVELS); do \
+	  $(OPENROAD) -python -exit scripts/trunk_report.py build/flow/$$level/9_final.odb \
+	    --route-log build/flow/$$level/logs/7_global_route.log \
+	    | tee build/flow/$$level/reports/9_final_trunks.rpt || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Continuous integration: the partition through global placement
@@ -223,16 +314,16 @@ test-bench-tdl_path test-bench-moose_tdl:
 # The partition through placement, its views, then the top through placement
 test-flow:
 	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(CI_THREADS) scan abstract
-	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(CI_THREADS) scan
+	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(CI_THREADS) PARTITION_STAGE=abstract scan
 
 test-early:
 	signoff run signoff/tdl_path.toml --early build/flow/tdl_path/5_scan.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tdl_path-early
-	signoff run signoff/moose_tdl.toml --early build/flow/moose_tdl/5_scan.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/moose_tdl-early
+	signoff run signoff/moose_tdl.toml --early build/flow/moose_tdl/5_scan.odb -D partition_views=5_abstract -j $(SIGNOFF_JOBS) --out $(CI_OUT)/moose_tdl-early
 
 # Every chain of both levels shifts its patterns through unchanged
 test-scan:
 	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=4 scan-sim
-	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=4 scan-sim
+	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=4 PARTITION_STAGE=abstract scan-sim
 
 # Each level must pass, and a damaged copy of each must fail
 test-floorplan:

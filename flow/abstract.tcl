@@ -1,14 +1,15 @@
 # ==============================================================================
-# abstract.tcl : LEF and Liberty views of the placed partition
+# abstract.tcl : LEF and Liberty views of the partition
 # ==============================================================================
 
 source flow/common.tcl
 
 set corner $::env(CORNER)
-set views  $out/5_abstract
+set source $::env(ABSTRACT_SOURCE)
+set views  $out/$::env(ABSTRACT_NAME)
 file mkdir $views
 
-read_db $out/5_scan.odb
+read_db $out/$source.odb
 read_libs $corner
 set_parasitics
 
@@ -16,18 +17,26 @@ set_parasitics
 # derate: the driver would be counted into every arc, and the top applies its
 # own derate to the model.
 set sdc $views/tdl_path_model.sdc
-set source [open $::env(SDC_FILE) r]
+set sdc_in  [open $::env(SDC_FILE) r]
 set target [open $sdc w]
-foreach line [split [read $source] "\n"] {
+foreach line [split [read $sdc_in] "\n"] {
   if { ![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line] } {
     puts $target $line
   }
 }
-close $source
+close $sdc_in
 close $target
 read_constraints $sdc
 
-estimate_parasitics -placement
+# A routed partition is extracted in each corner's own session, since a
+# session with several corners gives every view the slow corner's delays.
+if { $source != "5_scan" } {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 if { $corner == "slow_1p08V_125C_aged" } {

@@ -14,8 +14,11 @@ export MACRO_LIBS_SLOW   =
 export MACRO_LIBS_TYP    =
 export MACRO_LIBS_FAST   =
 
+# PARTITION_STAGE picks the partition's views: those of its routed layout
+# (views) or of its placement (abstract), which need no routing.
 BLOCK_LEVEL              = tdl_path
-PARTITION_VIEWS          = build/flow/$(BLOCK_LEVEL)/5_abstract
+PARTITION_STAGE         ?= abstract
+PARTITION_VIEWS          = build/flow/$(BLOCK_LEVEL)/$(if $(filter abstract,$(PARTITION_STAGE)),5_abstract,9_views)
 export BLOCK_MASTER      = tdl_path
 export BLOCK_LEFS        = $(PARTITION_VIEWS)/tdl_path.lef
 export BLOCK_LIBS_SLOW   = $(PARTITION_VIEWS)/tdl_path_slow_1p08V_125C_aged.lib
@@ -91,3 +94,21 @@ export REPAIR_TIMING_ARGS = -repair_tns 100
 
 ABSTRACT_CORNERS         =
 ABSTRACT_VIEWS           =
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+CTS_SCRIPT               = flow/cts_top.tcl
+
+# Clock latency inside tdl_path from its clk pin to its registers and SRAM
+# clock pins (min, mean, max in ns for each corner), from the partition's
+# clock-tree sink report (6_cts_repaired_sinks.rpt). Placement views of the
+# partition are written without its tree, so the stage folds this latency
+# into their clocked arcs and gives their clk pin the load of the partition's
+# tree (pin and wire, in pF) in place of the unbuffered net. Routed views
+# already hold both.
+export CTS_PARTITION_LATENCY     = slow_1p08V_125C_aged 2.109 2.298 2.468 \
+                                   fast_1p32V_m40C      0.834 0.912 1.017
+export CTS_PARTITION_CLOCK_LOAD  = 0.143
+export CTS_PARTITION_VIEWS_IDEAL = $(if $(filter abstract,$(PARTITION_STAGE)),1,0)

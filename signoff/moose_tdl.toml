@@ -3,6 +3,16 @@
 include = "signoff/moose_tdl.limits.toml"
 design  = "designs/moose_tdl.json"
 
+# Partition views: routed by default, placed for early runs
+[vars]
+partition_views = "9_views"
+
+# Flow results
+[files]
+synth = "build/flow/moose_tdl/1_synth.v"
+odb   = "build/flow/moose_tdl/9_final.odb"
+gds   = "build/flow/moose_tdl/9_final.gds"
+
 # Modes
 [[mode]]
 name = "func"
@@ -44,8 +54,9 @@ modes     = ["shift"]
 input_ns  = [0.0, 3.4]
 output_ns = [0.0, 4.3]
 
-# Hardened path partition, by its placed views until it is routed
+# Hardened path partition, by the views of its routed layout
 [[macro]]
 name = "tdl_path"
-lef  = "build/flow/tdl_path/5_abstract/tdl_path.lef"
-lib  = { slow_1p08V_125C_aged = "build/flow/tdl_path/5_abstract/tdl_path_slow_1p08V_125C_aged.lib", typ_1p20V_25C = "build/flow/tdl_path/5_abstract/tdl_path_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/flow/tdl_path/5_abstract/tdl_path_fast_1p32V_m40C.lib" }
+lef  = "build/flow/tdl_path/$partition_views/tdl_path.lef"
+gds  = "build/flow/tdl_path/$partition_views/tdl_path.gds"
+lib  = { slow_1p08V_125C_aged = "build/flow/tdl_path/$partition_views/tdl_path_slow_1p08V_125C_aged.lib", typ_1p20V_25C = "build/flow/tdl_path/$partition_views/tdl_path_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/flow/tdl_path/$partition_views/tdl_path_fast_1p32V_m40C.lib" }

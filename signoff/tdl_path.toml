@@ -3,6 +3,12 @@
 include = "signoff/tdl_path.limits.toml"
 design  = "designs/tdl_path.json"
 
+# Flow results
+[files]
+synth = "build/flow/tdl_path/1_synth.v"
+odb   = "build/flow/tdl_path/9_final.odb"
+gds   = "build/flow/tdl_path/9_final.gds"
+
 # Modes
 [[mode]]
 name = "func"

@@ -1,0 +1,162 @@
+# ==============================================================================
+# checks.mk : flat timing, clock tree and utilization checks
+# ==============================================================================
+
+STA ?= sta
+
+# Netlists and parasitics are those that the sign-off runs of both levels
+# wrote, so the flat checks time exactly what was signed off.
+CHECKS_OUT       ?= build/flow/checks
+CHECKS_TOP_RUN   ?= build/signoff/moose_tdl
+CHECKS_BLOCK_RUN ?= build/signoff/tdl_path
+CHECKS_BLOCK_ODB ?= build/flow/tdl_path/9_final.odb
+CHECKS_JOBS      ?= 2
+
+FLAT_DIR          = $(CHECKS_OUT)/flat
+FLAT_TOP_NETLIST  = $(CHECKS_TOP_RUN)/layout/final.v
+FLAT_BLOCK_NETLIST = $(CHECKS_BLOCK_RUN)/layout/final.v
+FLAT_INSTANCES    = u_path0 u_path1 u_path2 u_path3
+FLAT_SRAM_MASTER  = RM_IHPSG13_2P_512x32_c2_bm_bist
+FLAT_SRAM_PINS    = 32
+# Set to none only to time a netlist that has no SPEF yet
+FLAT_PARASITICS  ?= spef
+
+FLAT_LIBS_slow_1p08V_125C_aged = $(STD_LIB_SLOW) $(SRAM_LIB_SLOW)
+FLAT_LIBS_fast_1p32V_m40C      = $(STD_LIB_FAST) $(SRAM_LIB_FAST)
+
+# Limits from the specification
+CLOCK_SKEW_MAX_NS      = 0.7
+CLOCK_INSERTION_MAX_NS = 5.1
+UTILIZATION_TARGET     = 52
+
+# The partition outline is sized from the measured cell area at this target,
+# so a figure more than this many points off it means the outline was not
+# resized after a change of area.
+UTILIZATION_TOLERANCE  = 2
+
+.PHONY: flat-timing flat-clock utilization test-checks
+
+# ------------------------------------------------------------------------------
+# Flat sessions: one per mode and corner
+# ------------------------------------------------------------------------------
+
+flat_spefs = $(if $(filter none,$(FLAT_PARASITICS)),,$(CHECKS_TOP_RUN)/parasitics/$(1).spef $(CHECKS_BLOCK_RUN)/parasitics/$(1).spef)
+
+# Settings of one session: mode, corner, analysis, output name, top SPEF,
+# partition SPEF and, for the bad-input cases, another partition netlist
+flat_env = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_ANALYSIS=$(3) \
+  FLAT_TOP=moose_tdl FLAT_BLOCK=tdl_path FLAT_BLOCK_INSTANCES="$(FLAT_INSTANCES)" \
+  FLAT_SRAM_MASTER=$(FLAT_SRAM_MASTER) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(or $(7),$(FLAT_BLOCK_NETLIST)) \
+  FLAT_TOP_SPEF=$(5) FLAT_BLOCK_SPEF=$(6) FLAT_PARASITICS=$(if $(5),spef,none) \
+  FLAT_SDC=constraints/moose_tdl.$(1).sdc \
+  FLAT_REPORT=$(4).rpt FLAT_FIGURES=$(4).figures
+
+flat_run = $(call flat_env,$(1),$(2),$(3),$(4),$(5),$(6)) $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl > $(4).log 2>&1
+
+define flat_session
+$(FLAT_DIR)/$(1)_$(2)_$(3).figures: $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST) $(call flat_spefs,$(2)) \
+    $(FLAT_LIBS_$(2)) scripts/flat_sta.tcl constraints/moose_tdl.$(1).sdc
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/$(1)_$(2)_$(3).rpt
+	@$$(call flat_run,$(1),$(2),$(3),$(FLAT_DIR)/$(1)_$(2)_$(3),$$(word 1,$$(call flat_spefs,$(2))),$$(word 2,$$(call flat_spefs,$(2)))) \
+	  || { grep -v '^Warning' $(FLAT_DIR)/$(1)_$(2)_$(3).log | tail -n 5; exit 1; }
+	@tail -n 1 $(FLAT_DIR)/$(1)_$(2)_$(3).log
+endef
+
+FLAT_SESSIONS = func_slow_1p08V_125C_aged_setup shift_slow_1p08V_125C_aged_setup \
+                func_fast_1p32V_m40C_hold shift_fast_1p32V_m40C_hold
+
+$(eval $(call flat_session,func,slow_1p08V_125C_aged,setup))
+$(eval $(call flat_session,shift,slow_1p08V_125C_aged,setup))
+$(eval $(call flat_session,func,fast_1p32V_m40C,hold))
+$(eval $(call flat_session,shift,fast_1p32V_m40C,hold))
+
+FLAT_TIMING_FIGURES = $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.figures)
+FLAT_CLOCK_FIGURES  = $(FLAT_DIR)/func_slow_1p08V_125C_aged_setup.figures $(FLAT_DIR)/func_fast_1p32V_m40C_hold.figures
+
+# ------------------------------------------------------------------------------
+# Flat timing, clock skew and insertion
+# ------------------------------------------------------------------------------
+
+flat-timing:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(CHECKS_JOBS) $(FLAT_TIMING_FIGURES)
+	$(PYTHON) scripts/flat_report.py timing $(FLAT_TIMING_FIGURES) --summary $(CHECKS_OUT)/flat_timing.txt
+
+FLAT_CLOCK_JUDGE = $(PYTHON) scripts/flat_report.py clock --clock clk --information pclk \
+  --instances $(FLAT_INSTANCES) --sram-pins $(FLAT_SRAM_PINS) \
+  --skew-max $(CLOCK_SKEW_MAX_NS) --insertion-max $(CLOCK_INSERTION_MAX_NS)
+
+flat-clock:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(CHECKS_JOBS) $(FLAT_CLOCK_FIGURES)
+	$(FLAT_CLOCK_JUDGE) $(FLAT_CLOCK_FIGURES) --summary $(CHECKS_OUT)/flat_clock.txt
+
+# ------------------------------------------------------------------------------
+# Partition utilization
+# ------------------------------------------------------------------------------
+
+UTILIZATION_ARGS = --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
+
+utilization:
+	mkdir -p $(CHECKS_OUT)
+	$(OPENROAD) -python -exit scripts/utilization.py $(CHECKS_BLOCK_ODB) flow/tdl_path.mk \
+	  $(CHECKS_OUT)/utilization.txt $(UTILIZATION_ARGS) 2>&1 | grep -v 'swig/python detected a memory leak'
+
+# ------------------------------------------------------------------------------
+# Bad inputs: each case must fail
+# ------------------------------------------------------------------------------
+
+CHECKS_TESTS = $(CHECKS_OUT)/tests
+TEST_CORNER  = slow_1p08V_125C_aged
+TEST_SPEFS   = $(call flat_spefs,$(TEST_CORNER))
+
+# Runs the command in $(2) and fails unless it fails with a line matching $(3)
+expect_failure = if $(2) > $(CHECKS_TESTS)/$(1).log 2>&1; then \
+    echo "$(1): passed a bad input"; exit 1; \
+  elif ! grep -q -E '$(3)' $(CHECKS_TESTS)/$(1).log; then \
+    echo "$(1): failed without the expected message"; tail -n 5 $(CHECKS_TESTS)/$(1).log; exit 1; \
+  else \
+    echo "$(1): failed as it must ($$(grep -m 1 -E '$(3)' $(CHECKS_TESTS)/$(1).log))"; \
+  fi
+
+# The judges must pass the clean figures first, or a judge that fails
+# everything would pass this target.
+test-checks: $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST) $(TEST_SPEFS) $(CHECKS_BLOCK_ODB)
+	rm -rf $(CHECKS_TESTS)
+	mkdir -p $(CHECKS_TESTS)
+	sed -E 's/^module tdl_path /module tdl_path_renamed /' $(FLAT_BLOCK_NETLIST) > $(CHECKS_TESTS)/unlinked.v
+	@$(call expect_failure,unlinked_partition,\
+	  $(call flat_env,func,$(TEST_CORNER),setup,$(CHECKS_TESTS)/unlinked_partition,$(word 1,$(TEST_SPEFS)),$(word 2,$(TEST_SPEFS)),$(CHECKS_TESTS)/unlinked.v) \
+	  $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl,unlinked instances)
+	@$(call expect_failure,missing_spef,\
+	  $(call flat_env,func,$(TEST_CORNER),setup,$(CHECKS_TESTS)/missing_spef,$(CHECKS_TESTS)/absent.spef,$(word 2,$(TEST_SPEFS))) \
+	  $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl,missing or empty file)
+	$(PYTHON) tests/flat/drop_spef_nets.py $(word 2,$(TEST_SPEFS)) $(CHECKS_TESTS)/clock_dropped.spef --nets 'clknet_'
+	@$(call expect_failure,partial_spef,\
+	  $(call flat_env,func,$(TEST_CORNER),setup,$(CHECKS_TESTS)/partial_spef,$(word 1,$(TEST_SPEFS)),$(CHECKS_TESTS)/clock_dropped.spef) \
+	  $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl,drivers without full parasitics)
+	$(FLAT_CLOCK_JUDGE) tests/cases/flat/clean/func_slow_1p08V_125C_aged_setup.figures --summary $(CHECKS_TESTS)/clean_clock.txt
+	$(PYTHON) scripts/flat_report.py timing tests/cases/flat/clean/func_slow_1p08V_125C_aged_setup.figures \
+	  --summary $(CHECKS_TESTS)/clean_timing.txt
+	@$(call expect_failure,empty_clock_pins,\
+	  $(FLAT_CLOCK_JUDGE) tests/cases/flat/empty_clock/func_slow_1p08V_125C_aged_setup.figures \
+	    --summary $(CHECKS_TESTS)/empty_clock_pins.txt,empty pin list)
+	@$(call expect_failure,late_clock,\
+	  $(FLAT_CLOCK_JUDGE) tests/cases/flat/late_clock/func_slow_1p08V_125C_aged_setup.figures \
+	    --summary $(CHECKS_TESTS)/late_clock.txt,^FAIL  flat clock clk)
+	@$(call expect_failure,wide_skew,\
+	  $(FLAT_CLOCK_JUDGE) tests/cases/flat/wide_skew/func_slow_1p08V_125C_aged_setup.figures \
+	    --summary $(CHECKS_TESTS)/wide_skew.txt,^FAIL  flat clock clk)
+	@$(call expect_failure,negative_slack,\
+	  $(PYTHON) scripts/flat_report.py timing tests/cases/flat/negative_slack/func_slow_1p08V_125C_aged_setup.figures \
+	    --summary $(CHECKS_TESTS)/negative_slack.txt,^FAIL  flat setup)
+	@$(call expect_failure,not_a_number,\
+	  $(PYTHON) scripts/flat_report.py timing tests/cases/flat/not_a_number/func_fast_1p32V_m40C_hold.figures \
+	    --summary $(CHECKS_TESTS)/not_a_number.txt,is not a number|: nan)
+	@$(call expect_failure,utilization_missed,\
+	  $(OPENROAD) -python -exit scripts/utilization.py $(CHECKS_BLOCK_ODB) flow/tdl_path.mk \
+	    $(CHECKS_TESTS)/utilization_missed.txt --target 20 --tolerance 1,^FAIL  utilization)
+	@$(call expect_failure,utilization_no_database,\
+	  $(OPENROAD) -python -exit scripts/utilization.py $(CHECKS_TESTS)/absent.odb flow/tdl_path.mk \
+	    $(CHECKS_TESTS)/utilization_no_database.txt $(UTILIZATION_ARGS),no database)
+	@echo "every bad input to the flat and utilization checks failed"

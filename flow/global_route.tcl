@@ -1,0 +1,105 @@
+# ==============================================================================
+# global_route.tcl : partition diodes, global route, repair, antennas, fill
+# ==============================================================================
+
+source flow/timing_session.tcl
+load_timing_session $out/6_cts.odb
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+# Clock nets that drive no sink (the trunks) are held to Metal4 and Metal5.
+# Leaf nets take the signal layers down to their pins.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ------------------------------------------------------------------------------
+# Antenna cells at partition pins
+# ------------------------------------------------------------------------------
+
+# A partition's abstract carries no antenna figures, so nets across its edge
+# are unprotected as far as the repair can see. Each net that enters a
+# partition input, or that a partition output drives into a gate, gets a
+# diode cell beside that pin.
+set block [ord::get_db_block]
+if { $::env(BLOCK_MASTER) != "" } {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != $::env(BLOCK_MASTER) } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      set targets {}
+      if { [$iterm isInputSignal] } {
+        lappend targets $iterm
+      } else {
+        foreach load [$net getITerms] {
+          if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        set box [$target getBBox]
+        set name "antenna_[incr diodes]"
+        set diode [odb::dbInst_create $block $diode_master $name]
+        $diode setLocation [$box xMin] [$box yMax]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+      }
+    }
+  }
+  global_connect
+  puts "Antenna cells beside partition pins: $diodes"
+  join_fence_groups
+  detailed_placement
+  check_placement -verbose
+}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+tee -file $reports/7_global_route.log \
+  [list global_route -congestion_iterations 100 -verbose \
+     -congestion_report_file $reports/7_global_route_congestion.rpt]
+estimate_parasitics -global_routing
+report_timing_files $reports/7_global_route
+
+# Setup reads pessimistic on global-route parasitics, so only hold and the
+# electrical limits are repaired here. Setup is judged after extraction.
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 0.05
+join_fence_groups
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_global_route_repaired_congestion.rpt
+estimate_parasitics -global_routing
+report_timing_files $reports/7_global_route_repaired
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Fill goes in ahead of detailed routing, so the router sees it. The list
+# holds filler cells only, no decap.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+write_db $out/7_global_route.odb
