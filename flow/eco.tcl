@@ -6,23 +6,24 @@ source flow/timing_session.tcl
 load_timing_session $out/8_route.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(CLOCK_ROUTING_LAYERS)
-read_spef $out/8_route.spef
+
+# Sign-off times the slow corner with 1.12 times the extracted capacitance
+# and the fast corner with 0.88 times, so each corner reads its own copy.
+proc extract_corners { prefix } {
+  global slow fast
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef ${prefix}_$slow.spef
+  adjust_rc -cc_factor [expr { 0.88 / 1.12 }] -gndc_factor [expr { 0.88 / 1.12 }]
+  write_spef ${prefix}_$fast.spef
+  read_spef -corner $slow ${prefix}_$slow.spef
+  read_spef -corner $fast ${prefix}_$fast.spef
+}
+
+extract_corners $out/9_eco_before
 report_timing_files $reports/9_eco_before
 
 set block [ord::get_db_block]
-
-# Pins of every net, to find the nets that the repair touches
-proc net_pins { } {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
 
 # ------------------------------------------------------------------------------
 # Repair on extracted parasitics
@@ -31,19 +32,18 @@ proc net_pins { } {
 # Routed wires load some nets far more than the estimates did, so the
 # electrical limits, setup and hold are repaired once more here.
 remove_fillers
-set pins_before [net_pins]
+global_route -start_incremental
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-global_route -start_incremental
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells may move: every other cell is locked while they
-# are legalized, so no routed net loses its pins.
+# are legalized.
 set locked {}
 set changed 0
 foreach inst [$block getInsts] {
@@ -63,8 +63,15 @@ foreach inst $locked {
 }
 puts "Repair: $changed new or resized cells"
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set pins_after [net_pins]
+# ------------------------------------------------------------------------------
+# Route again
+# ------------------------------------------------------------------------------
+
+# Nets whose cells changed or moved lose their wires, and so does every net
+# under the trunk rule. Routing only the touched nets left 45 trunk nets in
+# pieces, since the router rips up neighbouring wires and did not join the
+# trunks that came from the database under their rule again.
+global_route -end_incremental
 set moved [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -79,12 +86,10 @@ foreach inst [$block getInsts] {
 }
 set rerouted 0
 foreach net [$block getNets] {
-  set name [$net getName]
   if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
     continue
   }
-  if { [dict exists $moved $name] || ![dict exists $pins_before $name]
-       || [dict get $pins_before $name] != [dict get $pins_after $name] } {
+  if { [dict exists $moved [$net getName]] || [$net getNonDefaultRule] != "NULL" } {
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
@@ -93,14 +98,7 @@ foreach net [$block getNets] {
   }
 }
 puts "Nets to route again: $rerouted"
-global_route -end_incremental
 
-# ------------------------------------------------------------------------------
-# Detailed route and antennas
-# ------------------------------------------------------------------------------
-
-# Each diode round needs another pass of the router, as in the route stage's
-# own repair after global routing.
 proc route_again { } {
   global reports
   detailed_route \
@@ -109,11 +107,16 @@ proc route_again { } {
     -verbose 1
 }
 route_again
-for { set round 1 } { $round <= 3 } { incr round } {
-  if { ![check_antennas] } {
-    break
-  }
+
+# Antenna rounds: diodes on the failing nets, then the trunks and the new
+# diode pins are routed again
+for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
   repair_antennas -ratio_margin 10
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   route_again
 }
 
@@ -121,6 +124,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 tee -file $reports/9_eco_antennas.rpt {check_antennas -verbose}
+
+# Split tie cells carry the name of their own net, and a SPEF name map that
+# holds one name twice leaves the net unannotated. The cells are renamed.
+set renamed 0
+foreach inst [$block getInsts] {
+  if { [$block findNet [$inst getName]] != "NULL" } {
+    $inst rename tie_[incr renamed]
+  }
+}
+puts "Cells renamed apart from their nets: $renamed"
 
 # Extraction drops the router's patches, so the database and the DEF are
 # written ahead of it.
@@ -131,7 +144,6 @@ write_def $out/9_final.def
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/9_final.spef
+extract_corners $out/9_final
 report_timing_files $reports/9_final
 write_verilog $out/9_final.v

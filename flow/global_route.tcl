@@ -67,6 +67,54 @@ if { $::env(BLOCK_MASTER) != "" } {
 }
 
 # ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+
+# Clock nets over the kit's fanout limit of 8 (the tree builder leaves some
+# behind clock gates) give half their sinks, the eastern ones, to a copy of
+# their driver placed at those sinks' centre.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend sinks [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+  }
+  if { $driver == "" || [llength $sinks] <= 8 } {
+    continue
+  }
+  set moved [lrange [lsort -real -index 0 $sinks] [expr { [llength $sinks] / 2 }] end]
+  set pins {}
+  set x 0
+  set y 0
+  foreach sink $moved {
+    set iterm [lindex $sink 1]
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set xy [$iterm getAvgXY]
+    set x [expr { $x + [lindex $xy 1] }]
+    set y [expr { $y + [lindex $xy 2] }]
+  }
+  set count [llength $moved]
+  incr split
+  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $pins \
+    -buffer_name clock_split_$split -net_name clock_split_net_$split \
+    -location [list [expr { $x / $count / double($dbu) }] [expr { $y / $count / double($dbu) }]]
+}
+puts "Clock nets split for fanout: $split"
+if { $split > 0 } {
+  join_fence_groups
+  detailed_placement
+}
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
@@ -76,10 +124,12 @@ tee -file $reports/7_global_route.log \
 estimate_parasitics -global_routing
 report_timing_files $reports/7_global_route
 
-# Setup reads pessimistic on global-route parasitics, so only hold and the
-# electrical limits are repaired here. Setup is judged after extraction.
+# Global-route parasitics read close to sign-off's slow corner, which takes
+# 1.12 times the extracted capacitance, so setup is repaired here as well.
+# The slew margin covers routed loads above the estimates.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
 repair_timing -hold -hold_margin 0.05
 join_fence_groups
 detailed_placement
