@@ -372,9 +372,10 @@ east edge below the keep-out. APB, the tick, the clock, the resets and the
 test ports enter on the north edge, with ``clk`` and ``rst_n`` near the
 centre.
 
-The outline is a first estimate. It is replaced at RTL freeze by the one
-derived from the measured areas at 52% utilization. The sizes and their
-derivation are listed below.
+The outline is a first estimate, and the layout is built on it. The outline
+that the measured cell area gives at 52% utilization is derived at RTL freeze
+in section 6.4. The sizes of the first estimate and their derivation are
+listed below.
 
 ==================================  ====================  =================================================
 Item                                Size                  Derivation
@@ -437,7 +438,37 @@ Cell area allowed at 52%                       563,357 um2      0.52 x 1,083,379
 Mean area per planned cell                     28 um2           563,357 / 20,000
 =============================================  ===============  ====================================
 
-6.4 Top band
+6.4 Outline at 52% utilization
+------------------------------
+
+The outline of section 6.1 is a first estimate, and the layout of this
+release is built on it. At RTL freeze the routed partition holds 348,105 um2
+of standard cells (27,083 instances, antenna diodes included, fill left out),
+measured by ``scripts/utilization.py`` on the partition after its ECO stage
+(run r01). Against the core less the four macros and their 5 um halos
+(1,077,681 um2) that is 32.3%, well below the 52% target.
+
+The outline that gives 52% with the same cell area is derived below. The
+partition keeps its aspect of 1.76, its core margins (9.6 um and 7.56 um)
+and its halos, and the die keeps the 40 um channels, the 20 um edge and the
+300 um top band, which leaves it about twice as wide as tall. This outline
+is the goal on die area that the limits can take. It was not laid out. Its
+north band above the macro column shrinks from 591 um to about 350 um.
+
+==================================  ====================  =================================================
+Item                                Size                  Derivation
+==================================  ====================  =================================================
+Cell area at 52%                    669,433 um2           348,105 / 0.52
+Partition outline                   882 x 1,523 um        aspect 1.76, core less macros and halos equal to
+                                                          the cell area at 52%
+Partition area                      1,343,286 um2         882 x 1,523
+Macro column with halos             690 x 1,158 um        fits the core of 863 x 1,508 um
+Die width                           3,686 um              4 x 882 + 3 x 40 + 2 x 20
+Die height                          1,843 um              1,523 + 300 + 20
+Die area                            6,793,298 um2         3,686 x 1,843, against 8,652,800 um2 today
+==================================  ====================  =================================================
+
+6.5 Top band
 ------------
 
 The input registers sit at the west pins, and the sample bus runs east along

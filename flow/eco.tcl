@@ -6,6 +6,10 @@ source flow/timing_session.tcl
 load_timing_session $out/8_route.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 # Sign-off times the slow corner with 1.12 times the extracted capacitance
 # and the fast corner with 0.88 times, so each corner reads its own copy.
@@ -38,6 +42,9 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+if { [info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) != "" } {
+  set_dont_use [get_lib_cells [lmap name $::env(ECO_DONT_USE) {string cat */ $name}]]
+}
 repair_design -slew_margin 15
 repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
 repair_timing -hold -hold_margin 0.05
@@ -67,37 +74,20 @@ puts "Repair: $changed new or resized cells"
 # Route again
 # ------------------------------------------------------------------------------
 
-# Nets whose cells changed or moved lose their wires, and so does every net
-# under the trunk rule. Routing only the touched nets left 45 trunk nets in
-# pieces, since the router rips up neighbouring wires and did not join the
-# trunks that came from the database under their rule again.
+# The repaired level is routed again from fresh global routes. Routing only
+# the touched nets failed twice: the router left 45 trunk nets in pieces
+# when it ripped up wires around the new cells, and on the next database it
+# stopped on wires that no longer met their pins (DRT-1010).
 global_route -end_incremental
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $cells_before $name] || [dict get $cells_before $name]
-       != [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] != "NULL" } {
-        dict set moved [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-set rerouted 0
+global_route -congestion_iterations 100
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 foreach net [$block getNets] {
-  if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
-    continue
-  }
-  if { [dict exists $moved [$net getName]] || [$net getNonDefaultRule] != "NULL" } {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+  set wire [$net getWire]
+  if { $wire != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
+    odb::dbWire_destroy $wire
   }
 }
-puts "Nets to route again: $rerouted"
 
 proc route_again { } {
   global reports

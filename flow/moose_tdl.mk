@@ -80,6 +80,11 @@ export PDN_TM2_OFFSET    = 20.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Buffers that the ECO's repairs may not use. In the partition's ECO a buf_1
+# placed to isolate loads drove 800 um of rerouted wire (run r01). The
+# partition's layout predates this setting.
+export ECO_DONT_USE      = sg13g2_buf_1 sg13g2_buf_2
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

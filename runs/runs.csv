@@ -19,3 +19,6 @@ p11,2026-12-20,3fc1a51-dirty,tdl_path,place,-0.130,-1.211,not run,0,not run,3152
 p12,2026-12-20,3fc1a51-dirty,tdl_path,place,-0.132,-0.382,not run,0,not run,319342
 t06,2026-12-20,ac3c5da,moose_tdl,place,0.754,0.000,not run,0,not run,266626
 k01,2026-12-20,e4684aa,tdl_path,cts,-0.008,-0.008,0.051,not run,not run,not measured
+r01,2026-12-20,9d499e0,tdl_path,route,-0.651,-2.755,-0.037,0,0,not measured
+o01,2026-12-20,9d499e0,tdl_path,signoff,-0.451,not measured,0.038,not run,89,344290
+o02,2026-12-20,ec84427-dirty,tdl_path,signoff,0.109,not measured,0.007,not run,0,348105

@@ -28,6 +28,13 @@ lib  = ["build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib"]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 lib  = { slow_1p08V_125C_aged = "build/grade/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C_aged.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# With TAPS 1 the fraction is stored but no coefficient reads it (Moose-TDL
+# Specification, section 4.4)
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_fraction"]
+reason = "with TAPS 1 the filter has the single coefficient 256, so the fraction does not reach the output"
+
 # Scan ports are stitched after synthesis
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
