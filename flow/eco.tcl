@@ -112,8 +112,8 @@ for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement -verbose
-tee -file $reports/9_eco_antennas.rpt {check_antennas -verbose}
+check_placement
+tee -file $reports/9_eco_antennas.rpt [list check_antennas -verbose]
 
 # Split tie cells carry the name of their own net, and a SPEF name map that
 # holds one name twice leaves the net unannotated. The cells are renamed.
