@@ -100,6 +100,7 @@ pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb
 abstract: $(ABSTRACT_VIEWS)
 image: $(OUT)/4_place.png
+final-image: $(OUT)/9_final.png
 congestion: $(REPORTS)/4_place_congestion.rpt
 
 # The graded views are shared by every build folder, so their stamp lives
@@ -126,8 +127,8 @@ $(OUT)/3_pdn.odb: $(OUT)/2_floorplan.odb $(STAMPS)/pdn.sha
 $(OUT)/4_place.odb: $(OUT)/3_pdn.odb $(STAMPS)/place.sha
 	$(call STAGE_RUN,4_place) $(OPENROAD) -no_init -exit flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
 
-$(OUT)/4_place.png: $(OUT)/4_place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl 2>&1 | tee $(LOGS)/4_place_image.log
+$(OUT)/%.png: $(OUT)/%.odb flow/image.tcl
+	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl 2>&1 | tee $(LOGS)/$*_image.log
 
 $(REPORTS)/4_place_congestion.rpt: $(OUT)/4_place.odb flow/congestion.tcl
 	$(call STAGE_RUN,4_congestion) $(OPENROAD) -no_init -exit flow/congestion.tcl 2>&1 | tee $(LOGS)/4_congestion.log

@@ -1,11 +1,12 @@
 # ==============================================================================
-# image.tcl : picture of the placed level
+# image.tcl : picture of a stage of the level
 # ==============================================================================
 
-read_db $::env(OUT)/4_place.odb
+set stage $::env(IMAGE_STAGE)
+read_db $::env(OUT)/$stage.odb
 
 # The supply straps would hide the cells
 save_image -width 1600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  $::env(OUT)/4_place.png
+  $::env(OUT)/$stage.png
