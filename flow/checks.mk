@@ -121,7 +121,12 @@ expect_failure = if $(2) > $(CHECKS_TESTS)/$(1).log 2>&1; then \
 
 # The judges must pass the clean figures first, or a judge that fails
 # everything would pass this target.
-test-checks: $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST) $(TEST_SPEFS) $(CHECKS_BLOCK_ODB)
+# The inputs are checked here rather than named as prerequisites, so that
+# this target never starts a stage of the flow.
+test-checks:
+	for file in $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST) $(TEST_SPEFS) $(CHECKS_BLOCK_ODB); do \
+	  test -s $$file || { echo "test-checks: missing $$file"; exit 1; }; \
+	done
 	rm -rf $(CHECKS_TESTS)
 	mkdir -p $(CHECKS_TESTS)
 	sed -E 's/^module tdl_path /module tdl_path_renamed /' $(FLAT_BLOCK_NETLIST) > $(CHECKS_TESTS)/unlinked.v
