@@ -8,83 +8,126 @@ four paths are summed per lane, scaled and sent on. The block is implemented
 on IHP SG13G2 at 117.5 MHz on the long-life (aged) grade, as four hardened
 `tdl_path` partitions under the top `moose_tdl`.
 
-![moose_tdl placed](doc/img/moose_tdl_place.png)
+![moose_tdl routed](doc/img/moose_tdl_final.png)
 
-The top after placement (run t06): the four partitions in a row along the
-south edge, the top logic in the band above them, and the monitor keep-out at
-the north-east corner. The picture is written by `make LEVEL=moose_tdl image`
-(`flow/image.tcl`) and reduced to 900 pixels with ImageMagick.
+The routed top after its ECO stage (run r02): the four partitions in a row
+along the south edge, the top logic and its wiring in the band above them,
+and the monitor keep-out at the north-east corner. The routed partition
+(run o02) is shown below, with the four SRAMs in facing pairs on the west,
+the filter column on the east and the north band. Both pictures are written
+by `flow/image.tcl` from the final database (`IMAGE_STAGE=9_final`) and
+reduced with ImageMagick.
 
-**Status: not signed off.** Both levels are placed with their scan chains
-stitched, and the partition has a clock tree. The top's clock tree, routing,
-GDS and the whole `signoff` run are still open.
+![tdl_path routed](doc/img/tdl_path_final.png)
+
+**Status: not signed off.** Both levels are routed, filled and streamed to
+GDS, and the whole `signoff run` has been made on each. Neither passes: the
+misses are listed in `signoff/pending` with their figures and causes, and
+summarised below.
+
+**RTL freeze** is declared at commit 6594d98: no later commit changes a file
+under `rtl/`. The outline that the frozen RTL's measured cell area gives at
+52% partition utilization is 882 x 1,523 um for each partition and
+3,686 x 1,843 um for the die, derived in the specification (section 6.4) as
+the goal on die area; the layout still uses the first-estimate outline.
 
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures. Every figure comes from commit ac3c5da unless stated, and names its run
-(records in `runs/`).
+figures. Figures marked o02 come from the whole sign-off run of the
+partition on the layout made with commit 6823e95 (record
+`runs/o02_partition_signoff.rst`), those marked o03 from the whole run of
+the top on the layout made with commit 3fdf5eb (`runs/o03_top_signoff.rst`),
+and those marked f01 from the flat checks of commit 745af22
+(`runs/f01_flat_checks.rst`). Every run is listed in `runs/runs.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` | 8.51 ns (117.5 MHz) | placed, ideal clock: tdl_path WNS -0.007 ns, moose_tdl WNS +0.754 ns | p10, t06 |
-| Placement timing, within 5% of the period | WNS >= -0.43 ns | met at both levels | p10, t06 |
-| Hold at `fast_1p32V_m40C` | 50 ps uncertainty | partition +0.051 ns after its tree; top not analysed | k01 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path: every setup, recovery and hold item passes, worst setup +0.109 ns; moose_tdl +0.340 ns on the partitions' views; flat over both levels +0.140 ns | o02, o03, f01 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.007 ns, moose_tdl +0.022 ns; flat +0.0004 ns | o02, o03, f01 |
 | Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload` |
 | Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload` |
-| Partition size | 20,000 cells (plan) | 20,418 cells at TAPS 1 (commit 3e85eac) | s01 |
-| Top size | 14,400 cells (corrected plan) | 14,366 cells (commit 3e85eac) | s01, t01 |
-| Partition utilization | 52% | 28.6% in the first-estimate outline | p10 |
-| Channels between partitions | at most 40 um | 40 um | floorplan check |
-| Monitor keep-out | no cells, no Metal1 to Metal4, no grid | clean | floorplan check, t06 |
-| Trial global route overflow | 0 | tdl_path 0, moose_tdl 0 | p10, t06 |
-| Clock skew and insertion delay | 0.7 ns, 5.1 ns flat over both levels | partition alone, placement parasitics: spread 0.36 ns, insertion 2.47 ns at most (slow aged); top not built | k01 (commit e4684aa) |
-| Partition after its clock tree | no negative slack | setup WNS -0.008 ns (slow aged, 8 ps short), hold WNS +0.051 ns (fast) | k01 (commit e4684aa) |
-| Static IR drop | 1.25% per level | not analysed yet | |
-| DRC, LVS, antennas | no violation | not run yet | |
+| Partition size | 20,000 cells (plan) | 20,400 logic cells, 27,083 placed with tree, repair and diodes | o02 |
+| Top size | 14,400 cells (corrected plan) | 14,421 logic cells (15,687 synthesized), 19,854 placed with tree, repair and diodes | o03 |
+| Partition utilization | 52% | 32.3% in the first-estimate outline; 52% needs 882 x 1,523 um (spec 6.4) | utilization check, r01 |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 1.172 ns at slow aged (missed), 0.586 ns at fast; insertion 4.695 ns at most | f01 |
+| Flat timing across the hierarchy | no negative slack | no violation in either mode: setup +0.140 ns (func), hold +0.0004 ns | f01 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | rule on every trunk net; tdl_path: 199 of 465 trunk nets carry 1 to 30 um on Metal2 or Metal3 away from their pins; moose_tdl: 118 of 276 clk and 32 of 55 pclk trunk nets likewise | f01 |
+| Static IR drop | 1.25% per level | tdl_path 0.076%, moose_tdl within its 1.25% (passed) | o02, o03 |
+| DRC, LVS, antennas | no violation | tdl_path clean (DRC main and extra rules, LVS, antennas); moose_tdl LVS and antennas clean, DRC: no marker from the main rules or from five of the six tiles of the extra rules, the sixth tile had not ended when this was recorded | o02, o03 |
 
 ## Closed and open
 
 Closed:
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`) and
-  the design-review table (`doc/design_review.rst`).
+  the design-review log (`doc/design_review.rst`, R1 to R16).
 - The bit-exact reference model (`model/`) and its tests.
-- The full RTL of both levels (`rtl/`) and the self-checking testbench
-  (`tb/`). `signoff run --only lock,design,bench,coverage,mutants` passes at
-  both levels (lines 100% at both, branches 97.5% at the top and 100% in the
-  partition).
-- The grade script (`scripts/grade_libs.py`), which writes the aged slow views
-  into `build/grade/` and refuses malformed or loosening input.
-- Constraints for modes `func` and `shift` at both levels (`constraints/`);
-  `signoff run --early` passes at both levels.
-- The flow through placement and scan stitching at both levels (`flow/`,
-  `Makefile`), with the floorplan and scan target check
-  (`scripts/check_floorplan.py`).
-- The scan shift simulation through every chain of both levels
-  (`scripts/scan_shift_sim.py`, run record v02) and the four-state reset
-  simulation of the top (`scripts/four_state.sh`, run record v01).
+- The full RTL of both levels (`rtl/`), frozen at commit 6594d98, and the
+  self-checking testbench (`tb/`, twelve runs). Bench, coverage and mutants
+  pass at both levels in CI (lines 100% at both, branches 97.6% at the top
+  and 100% in the partition).
+- The flow of both levels from synthesis to GDS (`flow/`, `Makefile`):
+  synthesis, floorplan, grid, placement, scan stitching, clock tree (with the
+  trunk rule, and at the top balanced against the partitions' latency),
+  global route with partition diodes and repair, detailed route, an ECO
+  stage on extracted parasitics scaled as sign-off scales them, fill, GDS
+  streaming and the partition's routed views, one session per corner.
+- Scan chains at both levels, shifted through in simulation in CI.
+- The project's own checks: floorplan and scan targets, four-state reset
+  simulation, scan shift simulation, trunk report, flat timing, flat clock
+  skew and insertion, and partition utilization, each seen to fail on a bad
+  input (`make test-checks`, `make test-floorplan`).
+- The outline that 52% utilization gives (specification, section 6.4).
 
 Open:
-- The partition's north band runs at 43.9% density against a 28.6% average
-  (design review R10, run p10). The east column is fenced for the crossbar,
-  delay, write and filter units, which keeps the channel nets off the SRAMs
-  (`runs/p10_column_fence.rst`); letting the gain logic into it moved the
-  through traffic's congestion there and cost 0.13 ns (run p12).
-- The partition's `rst_n` recovery has only 6 ps of margin at placement under
-  its 5.0 ns input budget.
-- The top's logic is not guided to the places the plan gives it (combiner
-  level 1 above the path boundaries, register file at the north centre); the
-  placer puts the combiner and scaling at the east end.
-- The top's clock tree, routing, antenna repair, fill, GDS and the routed
-  partition views for the top are not built, so no whole `signoff` run has
-  been made. The route stage must keep the clock trunks on Metal4 and Metal5
-  (the flow's routing layers still allow Metal2 for clocks).
+- The whole sign-off fails at both levels; every failing item stands in
+  `signoff/pending` with its figure and cause. In the partition (run o02):
+  28 pins over the 0.9 ns slew limit at slow behind a `buf_1` that the ECO
+  placed, two clock buffers behind clock gate 10 with 9 sinks, 160 inputs
+  without a port buffer, and the read-capture leaves behind clock gate 5
+  (clock slew 312 ps at typical, port skew 0.569 ns). Each fix reruns the
+  partition from placement or its clock tree.
+- In the top (run o03): 152 outputs without a port buffer, the partition's
+  LEF differs from the one the top was placed with (obstructions only; the
+  top was placed on the views of the partition's first ECO), and the level
+  check follows the partition's failing run. The crossings and the undecoded
+  `paddr[1:0]` are now listed in the configuration and pass in a run of
+  their own (`--only structure,crossings`); the whole run has not been
+  repeated.
+- Flat clock skew over both levels is 1.172 ns at slow aged against the
+  0.7 ns target (0.586 ns at fast); insertion is 4.695 ns, within 5.1 ns
+  (run f01). Flat hold passes with +0.0004 ns, so no margin is left.
+- The ECO stage routes the whole level again from fresh global routes,
+  because routing only the touched nets broke trunk nets once and stopped on
+  stale wires (DRT-1010) the next time. A full route moves parasitics, so
+  the ECO's own extracted report differs from sign-off's (the partition's
+  ECO report read -0.501 ns of setup where sign-off found +0.109 ns).
+- Trunk rule: every trunk net carries the double-width rule and global
+  routing holds trunks to Metal4 and Metal5, but the detailed router leaves
+  1 to 30 um of Metal2 or Metal3 away from the pins on 199 of 465 trunk
+  nets in the partition.
+- Partition utilization is 32.3% in the first-estimate outline; the outline
+  for 52% (882 x 1,523 um, die 3,686 x 1,843 um) is derived in the
+  specification, section 6.4, and not laid out.
+- `make signoff` (both levels from a clean checkout to GDS, both sign-off
+  runs and the own checks) was not run in one go. Its stages were run one by
+  one in this session; their wall times on eight to ten threads add to about
+  four hours (partition 68 minutes to GDS, top 55 minutes, partition
+  sign-off 35 minutes, top sign-off over an hour with its DRC, flat checks
+  5 minutes).
+- The top was placed and its tree built on the views of the partition's
+  first ECO, which have the final LEF and slightly different Liberty arcs.
+- The partition's `rst_n` recovery and the read path through the SRAMs are
+  the setup-critical paths; the margin at sign-off is 0.109 ns.
 - The kit has no SRAM view at -40 C: its `fast_1p32V_m55C` view stands in
   for the corner `fast_1p32V_m40C` at both levels.
-- Mutant survivors, all judged unreachable from the ports: lost resets of
+- Mutant survivors, judged unreachable from the ports: lost resets of
   `apply_pending` and `sample_valid` in `tdl_path`, the partition's profile
   loads with `cfg_apply` stuck at 1, and `u_commit.load` inverted for the
   ramp field.
+- The bench's `commit_cases` run checks resets during a commit, but the
+  race fixed in the commit logic (design review R14) depends on the phase of
+  the synchronizers and does not open in zero-delay simulation.
 
 ## Building and testing
 
@@ -95,20 +138,30 @@ The test command is
 which runs the model's tests, the grade script's refusal case and the
 four-state simulation, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the flow through placement and scan stitching of `tdl_path`
-and then `moose_tdl`, `signoff run --early` on both stitched databases, the
-floorplan check on both levels and on a damaged copy of each, and the scan
-shift simulation of both levels. It takes about 15 minutes on 15 cores.
+and then `moose_tdl` (on the placed partition's views), `signoff run
+--early` on both stitched databases, the floorplan check on both levels and
+on a damaged copy of each, and the scan shift simulation of both levels. It
+took 21 minutes in a clean clone (commit 3fdf5eb).
 
-The flow stages run per level: `make LEVEL=tdl_path scan` (or `synth`,
-`floorplan`, `pdn`, `place`, `abstract`, `image`, `congestion`, `scan-sim`,
-`cts`), then `make LEVEL=moose_tdl scan`.
-A database is kept after each stage under `build/flow/LEVEL/`. Each stage is
-redone when the content of its sources or settings changes.
+The flow stages run per level, each keeping its database under
+`build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
+`global-route`, `route`, `eco`, `gds` and, for the partition, `views`. The
+top takes the partition's routed views with `PARTITION_STAGE=views`. Each
+stage is redone when the content of its sources or settings changes.
+
+    make signoff
+
+builds both levels to GDS, runs `signoff run` on each, then the own checks:
+four-state and scan shift simulation, the trunk report, flat timing and flat
+clock skew and insertion (`make flat-timing flat-clock`, on the netlists and
+parasitics of the two sign-off runs), partition utilization and the
+bad-input cases of those checks (`make test-checks`).
 
 Tools used from the machine: the sign-off command `signoff` (the project's
 sign-off; only SIGNOFF PASS counts), OpenROAD and OpenSTA, Yosys with
-`read_slang`, Verilator, Python 3 with pytest, KLayout's Python module, and the
-IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`.
+`read_slang`, Verilator, Icarus Verilog, KLayout and its Python module,
+ImageMagick for the pictures, Python 3 with pytest, and the IHP SG13G2 kit
+under `$PDK_ROOT/ihp-sg13g2`.
 
 ## Layout of the repository
 
@@ -118,10 +171,10 @@ IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`.
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, floorplan, grid, placement and abstract stages |
-| `scripts/` | grade set-up script, floorplan and scan target check |
-| `signoff/` | sign-off configurations and the locked limits |
+| `flow/` | OpenROAD and Yosys stages from synthesis to GDS, settings by level, own checks (`checks.mk`) |
+| `scripts/` | grade set-up, floorplan and scan target check, scan shift and four-state simulation, trunk report, flat timing and clock, utilization |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
-| `tests/` | test inputs and the floorplan damage script |
+| `tests/` | test inputs and damage scripts for the own checks |
