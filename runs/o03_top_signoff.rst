@@ -23,16 +23,14 @@ electrical      152 outputs without a port buffer                         pendin
 macros          LEF of ``tdl_path`` differs from the one the top was      pending
                 placed with (obstructions on Metal1 to Metal5)
 levels          the partition's run o02 does not pass                     pending
-record          no row in ``runs/signoff.csv``                            recorded in a separate run
-drc             main rules and five of six tiles of the extra rules     pending
-                without a marker; the sixth tile still running after
-                30 minutes when this record was written
+record          7 figures of the whole run not in ``runs/signoff.csv``    pending (needs a whole run with --record)
 ==============  ========================================================  ==========================================
 
 Lock, design, size, placement, grid, antenna, parasitics, bench, equiv,
 slack (39 of 39), corners, coverage, constrained, clocks (16 of 16),
-exceptions, sdc, routing, gatesim (24 of 24), power, mutants, ir and lvs
-passed. The rtl check had not reported when this record was written. The antenna check notes that the inputs of ``tdl_path`` have
+exceptions, sdc, routing, gatesim (24 of 24), power, mutants, ir, lvs, rtl
+and drc (main and extra rules, 2,883 s) passed, 25 checks in all. The
+antenna check notes that the inputs of ``tdl_path`` have
 no antenna figures in its LEF; the flow puts a diode beside each of them.
 
 Figures of the run, from the separate recording run on the same layout::

@@ -23,5 +23,5 @@ r01,2026-12-20,9d499e0,tdl_path,route,-0.651,-2.755,-0.037,0,0,not measured
 o01,2026-12-20,9d499e0,tdl_path,signoff,-0.451,not measured,0.038,not run,89,344290
 o02,2026-12-20,ec84427-dirty,tdl_path,signoff,0.109,not measured,0.007,not run,0,348105
 r02,2026-12-20,6823e95,moose_tdl,route,0.397,0.000,-0.054,0,0,not measured
-o03,2026-12-20,3fdf5eb,moose_tdl,signoff,0.340,not measured,0.022,not run,not finished,297012
+o03,2026-12-20,3fdf5eb,moose_tdl,signoff,0.340,not measured,0.022,not run,0,297012
 f01,2026-12-20,745af22,both,flat timing,0.140,0.000,0.0004,not run,not run,not measured

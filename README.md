@@ -54,7 +54,7 @@ and those marked f01 from the flat checks of commit 745af22
 | Flat timing across the hierarchy | no negative slack | no violation in either mode: setup +0.140 ns (func), hold +0.0004 ns | f01 |
 | Clock trunks | Metal4 and Metal5, double width and spacing | rule on every trunk net; tdl_path: 199 of 465 trunk nets carry 1 to 30 um on Metal2 or Metal3 away from their pins; moose_tdl: 118 of 276 clk and 32 of 55 pclk trunk nets likewise | f01 |
 | Static IR drop | 1.25% per level | tdl_path 0.076%, moose_tdl within its 1.25% (passed) | o02, o03 |
-| DRC, LVS, antennas | no violation | tdl_path clean (DRC main and extra rules, LVS, antennas); moose_tdl LVS and antennas clean, DRC: no marker from the main rules or from five of the six tiles of the extra rules, the sixth tile had not ended when this was recorded | o02, o03 |
+| DRC, LVS, antennas | no violation | tdl_path clean (DRC main and extra rules, LVS, antennas); moose_tdl clean (DRC main and extra rules, LVS, antennas) | o02, o03 |
 
 ## Closed and open
 
@@ -87,7 +87,7 @@ Open:
   without a port buffer, and the read-capture leaves behind clock gate 5
   (clock slew 312 ps at typical, port skew 0.569 ns). Each fix reruns the
   partition from placement or its clock tree.
-- In the top (run o03): 152 outputs without a port buffer, the partition's
+- In the top (run o03, 25 checks passed, DRC took 48 minutes): 152 outputs without a port buffer, the partition's
   LEF differs from the one the top was placed with (obstructions only; the
   top was placed on the views of the partition's first ECO), and the level
   check follows the partition's failing run. The crossings and the undecoded
