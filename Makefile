@@ -83,9 +83,9 @@ $(eval $(call stamp_rule,pdn,flow/pdn.tcl))
 $(eval $(call stamp_rule,place,flow/place.tcl $(SDC_FILE)))
 $(eval $(call stamp_rule,abstract,flow/abstract.tcl))
 $(eval $(call stamp_rule,cts,$(CTS_SCRIPT) flow/clock_tree.tcl $(SDC_FILE)))
-$(eval $(call stamp_rule,global_route,flow/global_route.tcl flow/timing_session.tcl flow/route.mk))
-$(eval $(call stamp_rule,route,flow/route.tcl flow/timing_session.tcl flow/route.mk))
-$(eval $(call stamp_rule,eco,flow/eco.tcl flow/extract.tcl flow/timing_session.tcl flow/corner_timing.tcl flow/route.mk))
+$(eval $(call stamp_rule,global_route,flow/global_route.tcl flow/clock_balance.tcl flow/routed_balance.tcl flow/clock_tree.tcl flow/timing_session.tcl flow/route.mk))
+$(eval $(call stamp_rule,route,flow/route.tcl flow/route_trunks.tcl flow/trunk_route.tcl flow/timing_session.tcl flow/route.mk))
+$(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_nets.tcl flow/extract_corners.tcl flow/route_trunks.tcl flow/trunk_route.tcl flow/extract.tcl flow/timing_session.tcl flow/corner_timing.tcl flow/route.mk))
 $(eval $(call stamp_rule,scan,flow/scan.py flow/session.py $(SDC_FILE)))
 
 # ------------------------------------------------------------------------------
@@ -180,14 +180,29 @@ route: $(OUT)/8_route.odb
 eco: $(OUT)/9_final.odb
 gds: $(OUT)/9_final.gds
 
+# Where the level sets ROUTED_BALANCE_WINDOW, the tree is first balanced on
+# globally routed estimates in a session of its own.
+GLOBAL_ROUTE_INPUT = $(OUT)/$(if $(ROUTED_BALANCE_WINDOW),6_cts_balanced,6_cts).odb
+
 $(OUT)/7_global_route.odb: $(OUT)/6_cts.odb $(STAMPS)/global_route.sha
-	$(call STAGE_RUN,7_global_route) $(OPENROAD) -no_init -exit flow/global_route.tcl 2>&1 | tee $(LOGS)/7_global_route.log
+ifneq ($(ROUTED_BALANCE_WINDOW),)
+	$(call STAGE_RUN,6_balance) $(OPENROAD) -no_init -exit flow/clock_balance.tcl 2>&1 | tee $(LOGS)/6_balance.log
+endif
+	$(call STAGE_RUN,7_global_route) env GLOBAL_ROUTE_INPUT=$(GLOBAL_ROUTE_INPUT) \
+	  $(OPENROAD) -no_init -exit flow/global_route.tcl 2>&1 | tee $(LOGS)/7_global_route.log
 
 $(OUT)/8_route.odb: $(OUT)/7_global_route.odb $(STAMPS)/route.sha
+	$(call STAGE_RUN,8_route_trunks) env ROUTE_IN=$(OUT)/7_global_route.odb ROUTE_OUT=$(OUT)/8_route_trunks.odb \
+	  ROUTE_REPORT=$(REPORTS)/8_route_trunks_drc $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 \
+	  | tee $(LOGS)/8_route_trunks.log
 	$(call STAGE_RUN,8_route) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
 $(OUT)/9_final.odb: $(OUT)/8_route.odb $(STAMPS)/eco.sha
 	$(call STAGE_RUN,9_eco) $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	$(call STAGE_RUN,9_eco_trunks) env ROUTE_IN=$(OUT)/9_eco_repaired.odb ROUTE_OUT=$(OUT)/9_eco_trunks.odb \
+	  ROUTE_REPORT=$(REPORTS)/9_eco_trunks_drc $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 \
+	  | tee $(LOGS)/9_eco_trunks.log
+	$(call STAGE_RUN,9_eco_route) $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco_route.log
 	for corner in slow_1p08V_125C_aged fast_1p32V_m40C; do \
 	  CORNER=$$corner $(OPENROAD) -no_init -exit flow/corner_timing.tcl > $(LOGS)/9_final_$$corner.log 2>&1 || exit 1; \
 	  cat $(REPORTS)/9_final_$${corner}_alone.rpt; \

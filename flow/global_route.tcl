@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source flow/timing_session.tcl
-load_timing_session $out/6_cts.odb
+load_timing_session $::env(GLOBAL_ROUTE_INPUT)
 
 # ------------------------------------------------------------------------------
 # Layers

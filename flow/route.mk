@@ -17,3 +17,17 @@ export RCX_RULES            = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rul
 # Layouts of the macros and partitions sit beside their LEF views
 export MACRO_GDS = $(subst /lef/,/gds/,$(MACRO_LEFS:.lef=.gds))
 export BLOCK_GDS = $(BLOCK_LEFS:.lef=.gds)
+
+# ------------------------------------------------------------------------------
+# Clock balance on globally routed estimates (flow/routed_balance.tcl)
+# ------------------------------------------------------------------------------
+
+# Partition sinks more than the window ahead of the latest get a buffer stage
+# a pass. An SRAM clock pin counts 0.15 ns late, so it stays ahead of its
+# capture registers (the plan allows it up to 0.3 ns ahead).
+ifeq ($(LEVEL),tdl_path)
+export ROUTED_BALANCE_WINDOW    = 0.2
+export ROUTED_BALANCE_PASSES    = 8
+export ROUTED_BALANCE_SRAM_LEAD = 0.15
+export ROUTED_BALANCE_CELL      = sg13g2_buf_4
+endif

@@ -3,19 +3,19 @@
 # ==============================================================================
 
 source flow/timing_session.tcl
-load_timing_session $out/7_global_route.odb
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                   -clock  $::env(CLOCK_ROUTING_LAYERS)
+source flow/trunk_route.tcl
+load_timing_session $out/8_route_trunks.odb
 
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
-detailed_route \
-  -output_drc $reports/8_route_drc.rpt \
-  -output_maze $reports/8_route_maze.log \
-  -droute_end_iter 64 \
-  -verbose 1
+# The clock trunks were routed alone on the clock layers in a session of
+# their own (flow/route_trunks.tcl); the other nets are routed around them.
+set violations [route_signal_pass $reports/8_route_drc -droute_end_iter 64 -verbose 1]
+if { $violations > 0 } {
+  fail "detailed route left $violations violations, see $reports/8_route_drc.rpt"
+}
 
 tee -file $reports/8_route_antennas.rpt {check_antennas -verbose}
 

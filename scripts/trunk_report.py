@@ -235,8 +235,7 @@ for level, net in trunks:
     rule_name, figures = rule_figures(net)
     if rule_name is None:
         problems.append("no non-default rule")
-    elif net.getName() in dropped:
-        problems.append("rule dropped by the global router")
+    dropped_here = rule_name is not None and net.getName() in dropped
     columns = []
     for name in trunk_layers:
         width, spacing = minimum[name]
@@ -272,6 +271,11 @@ for level, net in trunks:
                     stop("guides without a gcell grid")
         if not shapes:
             problems.append("no guides or wires")
+        # A rule that the global router dropped counts against guides; a
+        # routed wire is judged by its own widths and layers, since the
+        # detailed router reads the rule from the net.
+        if dropped_here and not wires:
+            problems.append("rule dropped by the global router")
         boxes = pin_boxes(net)
         stray = {}
         for layer, box in shapes:
@@ -284,6 +288,11 @@ for level, net in trunks:
         routed = " ".join(f"{layer} {um(length):.0f}" for layer, length in sorted(lengths.items())) or "-"
 
     verdict = "ok" if not problems else "; ".join(sorted(set(problems)))
+    if dropped_here and not problems:
+        verdict = "ok (rule dropped at global route, routed with it)"
+    elif dropped_here and arguments.rule_only:
+        problems.append("rule dropped by the global router")
+        verdict = "; ".join(sorted(set(problems)))
     print(f"{level:>5}  {net.getName():<44} {len(loads(net)):>5}  {rule_name or '-':<12} "
           + "  ".join(columns) + f"  {routed:<34} {verdict}")
     if problems:

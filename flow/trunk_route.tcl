@@ -1,0 +1,273 @@
+# ==============================================================================
+# trunk_route.tcl : clock trunks detail-routed in a pass of their own
+# ==============================================================================
+#
+# The detailed router takes one layer range for every net: the clock range of
+# set_routing_layers acts on global routing only, and a guide is a cost, not a
+# wall. Routed with the signal nets, trunk pins under the TopMetal1 straps
+# took Metal2 and Metal3 jogs (run x01). The trunks are therefore routed first
+# and alone on the clock layers, then every other net around them.
+
+# Trunk nets: the nets that carry the tree's non-default rule
+proc trunk_route_nets { } {
+  set trunks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getNonDefaultRule] != "NULL" && ![$net isSpecial] } {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+proc take_guides { net } {
+  set records {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend records [list $net [$guide getLayer] [$guide getViaLayer] [$box ll] [$box ur] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  $net clearGuides
+  return $records
+}
+
+proc give_guides { records } {
+  foreach record $records {
+    lassign $record net layer via_layer low high congested to_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$low {*}$high] $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+}
+
+# The global router drops the rule of a congested trunk (GRT-0273) and then
+# guides it on Metal2 and Metal3 alone. Such a trunk gets every guide box on
+# each layer from Metal2 to the top clock layer as well, so the trunk pass can
+# route it on the clock layers.
+proc lift_dropped_guides { trunks } {
+  set tech [ord::get_db_tech]
+  lassign [split $::env(CLOCK_ROUTING_LAYERS) -] bottom top
+  set clock_layers {}
+  set stack {}
+  set inside 0
+  foreach layer [$tech getLayers] {
+    if { [$layer getType] != "ROUTING" } {
+      continue
+    }
+    if { [$layer getName] == "Metal2" } {
+      set inside 1
+    }
+    if { $inside } {
+      lappend stack $layer
+    }
+    if { [$layer getName] == $bottom } {
+      set clock_low [llength $stack]
+    }
+    if { [$layer getName] == $top } {
+      break
+    }
+  }
+  set lifted 0
+  foreach net $trunks {
+    set reaches 0
+    foreach guide [$net getGuides] {
+      if { [lsearch -exact [lrange $stack [expr { $clock_low - 1 }] end] [$guide getLayer]] >= 0 } {
+        set reaches 1
+        break
+      }
+    }
+    if { $reaches } {
+      continue
+    }
+    set boxes [dict create]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict set boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+    foreach box [dict keys $boxes] {
+      for { set i 0 } { $i < [llength $stack] } { incr i } {
+        set layer [lindex $stack $i]
+        set above [lindex $stack [expr { min($i + 1, [llength $stack] - 1) }]]
+        odb::dbGuide_create $net $layer $above [odb::new_Rect {*}$box] 0
+      }
+    }
+    puts "Trunk guides lifted to the clock layers: [$net getName]"
+    incr lifted
+  }
+  return $lifted
+}
+
+# A new router session reads a routed wire at the layer's width and ignores
+# the rule on its paths, so wide trunk segments come back narrow and meet in
+# spacing errors the router cannot repair. Each trunk carries a copy of its
+# wire with a patch over every Metal4 and Metal5 segment instead, and the
+# routed wire is put back once the other nets are done.
+proc outline_trunk_wires { nets } {
+  set saved {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      continue
+    }
+    $wire detach
+    set copy [odb::dbWire_create $net]
+    $copy append $wire
+    set encoder [odb::dbWireEncoder]
+    $encoder append $copy
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $shape] } {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        if { [$box isVia] } {
+          continue
+        }
+        set layer [$box getTechLayer]
+        if { [$layer getName] ni {Metal4 Metal5} } {
+          continue
+        }
+        set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect [expr { [$box xMin] - $x }] [expr { [$box yMin] - $y }] \
+                         [expr { [$box xMax] - $x }] [expr { [$box yMax] - $y }]
+      }
+    }
+    $encoder end
+    lappend saved [list $net $wire]
+  }
+  return $saved
+}
+
+proc restore_trunk_wires { saved } {
+  foreach entry $saved {
+    lassign $entry net wire
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+  }
+}
+
+# Trunk nets that carry no wire
+proc open_trunk_nets { } {
+  set open {}
+  foreach net [trunk_route_nets] {
+    if { [$net getWire] == "NULL" } {
+      lappend open $net
+    }
+  }
+  return $open
+}
+
+# Routes the unrouted trunks alone on the clock layers, with every other net
+# held: routed nets stay as obstacles, unrouted ones are marked special for
+# the session. Diodes go on trunks that break the antenna rule, and those
+# trunks are routed again. Meant for a session of its own: a later router
+# call in the same session misread the nets that had been held
+# (DRT-0218 on the top). Returns the number of trunks routed.
+proc route_trunk_pass { drc_prefix args } {
+  set block  [ord::get_db_block]
+  set trunks [trunk_route_nets]
+  set open   [open_trunk_nets]
+  if { [llength $open] == 0 } {
+    puts "Trunk pass: every trunk is routed"
+    return 0
+  }
+  lift_dropped_guides $open
+  set others {}
+  set held   {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [lsearch -exact $open $net] >= 0 } {
+      continue
+    }
+    lappend others {*}[take_guides $net]
+    if { [$net getWire] == "NULL" } {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  set routed {}
+  foreach net $trunks {
+    if { [$net getWire] != "NULL" } {
+      lappend routed $net
+    }
+  }
+  set saved [outline_trunk_wires $routed]
+  puts "Trunk pass: [llength $open] trunk nets to route, [llength $routed] held as routed,\
+    [llength $held] other nets held"
+  set_routing_layers -signal $::env(CLOCK_ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+  detailed_route -output_drc ${drc_prefix}.rpt {*}$args
+  set violations [drt::detailed_route_num_drvs]
+  if { $violations > 0 } {
+    fail "trunk pass left $violations violations, see ${drc_prefix}.rpt"
+  }
+
+  # Only trunks carry new wires in this session, so only they can break the
+  # antenna rule here
+  for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
+    remove_fillers
+    set before [dict create]
+    foreach net $open {
+      dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+    repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
+    set again 0
+    foreach net $open {
+      set now [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+      if { $now != [dict get $before [$net getName]] } {
+        if { [$net getWire] != "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+        }
+        incr again
+      }
+    }
+    puts "Trunk antenna round $round: $again trunks routed again"
+    detailed_route -output_drc ${drc_prefix}_antenna_$round.rpt {*}$args
+    set violations [drt::detailed_route_num_drvs]
+    if { $violations > 0 } {
+      fail "trunk antenna round $round left $violations violations"
+    }
+    filler_placement $::env(FILL_CELLS)
+  }
+  tee -file ${drc_prefix}_antennas.rpt {check_antennas -verbose}
+
+  restore_trunk_wires $saved
+  foreach net $held {
+    $net clearSpecial
+  }
+  give_guides $others
+  return [llength $open]
+}
+
+# Routes every other net with each routed trunk held as it is. A routed net
+# without guides is never ripped up, so the trunks keep their wires. Returns
+# the router's violations.
+proc route_signal_pass { drc_prefix args } {
+  set trunks [trunk_route_nets]
+  set open [open_trunk_nets]
+  if { [llength $open] > 0 } {
+    puts "Signal pass: [llength $open] trunks without wire are routed with the signal nets:\
+      [lmap net $open {$net getName}]"
+  }
+  set trunk_guides {}
+  set routed {}
+  foreach net $trunks {
+    if { [$net getWire] != "NULL" } {
+      lappend trunk_guides {*}[take_guides $net]
+      lappend routed $net
+    }
+  }
+  set saved [outline_trunk_wires $routed]
+  puts "Signal pass: [llength $saved] trunk nets held as routed"
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                     -clock  $::env(CLOCK_ROUTING_LAYERS)
+  detailed_route -output_drc ${drc_prefix}.rpt {*}$args
+  set violations [drt::detailed_route_num_drvs]
+  restore_trunk_wires $saved
+  give_guides $trunk_guides
+  puts "Signal pass violations: $violations"
+  return $violations
+}
