@@ -34,3 +34,5 @@ n02,2026-12-20,48417eb,moose_tdl,place,0.010,0.000,not run,0,not run,not measure
 t07,2026-12-20,48417eb,moose_tdl,cts,0.028,0.000,0.050,0,not run,not measured
 a01,2026-12-20,856e84c,tdl_path,abstract check,not run,not run,not run,not run,not run,not measured
 x01,2026-12-20,e6a0cd4,tdl_path,route experiment,not run,not run,not run,not run,0,not measured
+k03,2026-12-20,2e61e45,tdl_path,clock balance,-0.912,-58.904,-0.132,0,not run,not measured
+o05,2026-12-20,2e61e45,tdl_path,signoff,-0.012,-0.066,0.074,0,0,337301
