@@ -198,7 +198,10 @@ $(OUT)/8_route.odb: $(OUT)/7_global_route.odb $(STAMPS)/route.sha
 	$(call STAGE_RUN,8_route) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
 $(OUT)/9_final.odb: $(OUT)/8_route.odb $(STAMPS)/eco.sha
-	$(call STAGE_RUN,9_eco) $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	$(call STAGE_RUN,9_eco_setup) env ECO_STEP=setup $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 \
+	  | tee $(LOGS)/9_eco_setup.log
+	$(call STAGE_RUN,9_eco_hold) env ECO_STEP=hold $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 \
+	  | tee $(LOGS)/9_eco_hold.log
 	$(call STAGE_RUN,9_eco_trunks) env ROUTE_IN=$(OUT)/9_eco_repaired.odb ROUTE_OUT=$(OUT)/9_eco_trunks.odb \
 	  ROUTE_REPORT=$(REPORTS)/9_eco_trunks_drc $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 \
 	  | tee $(LOGS)/9_eco_trunks.log

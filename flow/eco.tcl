@@ -1,16 +1,47 @@
 # ==============================================================================
 # eco.tcl : timing repair on the routed level, touched nets unrouted
 # ==============================================================================
+#
+# Two sessions, each with one corner loaded as sign-off has it: ECO_STEP
+# setup repairs the electrical limits and setup at the slow corner on
+# 8_route.odb, ECO_STEP hold repairs hold at the fast corner and then the
+# electrical limits again. Each reads parasitics extracted from the written
+# database as sign-off extracts them. The nets that either step touched lose
+# their wires at the end of the hold step.
 
 source flow/timing_session.tcl
-load_timing_session $out/8_route.odb
+source flow/extract_corners.tcl
+source flow/eco_nets.tcl
+
+set step $::env(ECO_STEP)
+if { $step == "setup" } {
+  set corner $slow
+  set input  $out/8_route.odb
+  set output $out/9_eco_setup.odb
+} else {
+  set corner $fast
+  set input  $out/9_eco_setup.odb
+  set output $out/9_eco_repaired.odb
+}
+load_corner_session $input $corner
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(CLOCK_ROUTING_LAYERS)
 set_layer_adjustments
 
-source flow/extract_corners.tcl
-extract_corners $out/9_eco_before $out/8_route.odb
-report_timing_files $reports/9_eco_before
+extract_corners $out/9_eco_${step}_before $input [list $corner]
+set side [expr { $step == "setup" ? "max" : "min" }]
+proc step_report { tag } {
+  global reports step side corner
+  set channel [open $reports/9_eco_${step}_${tag}_summary.rpt w]
+  puts $channel [format "%-22s %-4s WNS %8.3f  TNS %10.3f" $corner $side \
+    [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+  close $channel
+  report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $reports/9_eco_${step}_${tag}_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $reports/9_eco_${step}_${tag}_drv.rpt
+}
+step_report before
 
 set block [ord::get_db_block]
 
@@ -18,25 +49,40 @@ set block [ord::get_db_block]
 # Repair on extracted parasitics
 # ------------------------------------------------------------------------------
 
-# Routed wires load some nets far more than the estimates did, so the
-# electrical limits, setup and hold are repaired once more here.
-remove_fillers
+# repair_design passes over nets that case analysis holds, such as the scan
+# enable and test mode trees, but sign-off judges their slew in shift mode.
+# The holds are lifted for the electrical repair and put back after it.
+proc repair_electrical { } {
+  set held [get_ports -quiet {scan_en test_mode}]
+  foreach port $held {
+    unset_case_analysis $port
+  }
+  repair_design -slew_margin 15
+  foreach port $held {
+    set_case_analysis 0 $port
+  }
+}
+
+if { $step == "setup" } {
+  remove_fillers
+}
 global_route -start_incremental
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-}
+set pins_before [net_pins $block]
 
 if { [info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) != "" } {
   set_dont_use [get_lib_cells [lmap name $::env(ECO_DONT_USE) {string cat */ $name}]]
 }
-repair_design -slew_margin 15
-repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
-repair_timing -hold -hold_margin 0.05
+if { $step == "setup" } {
+  repair_electrical
+  repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
+} else {
+  repair_timing -hold -hold_margin 0.05
+  repair_electrical
+}
 mend_bank_crossings
 
 # Only new, resized and moved cells may move: every other cell is locked
@@ -67,8 +113,6 @@ puts "Repair: $changed new, resized or moved cells"
 # Only the touched nets are routed again: those on new, resized, moved or
 # turned cells, and those whose pins changed. Trunks keep their wires unless
 # touched; an unrouted trunk is routed alone on the clock layers first.
-source flow/eco_nets.tcl
-
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -87,10 +131,26 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
-set rerouted [destroy_wires [dict keys $touched]]
-puts "Nets routed again: $rerouted of [llength [$block getNets]]"
+# The setup step hands its touched nets to the hold step, which unroutes
+# the nets of both.
+set list_file $out/9_eco_touched.txt
+if { $step == "hold" } {
+  set channel [open $list_file r]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    if { $name != "" } {
+      dict set touched $name 1
+    }
+  }
+  close $channel
+}
+if { $step == "setup" } {
+  set channel [open $list_file w]
+  puts $channel [join [dict keys $touched] "\n"]
+  close $channel
+  puts "Nets touched at setup: [dict size $touched]"
+} else {
+  set rerouted [destroy_wires [dict keys $touched]]
+  puts "Nets routed again: $rerouted of [llength [$block getNets]]"
+}
 global_route -end_incremental
-
-# The touched trunks are routed in a session of their own
-# (flow/route_trunks.tcl), the other nets in flow/eco_route.tcl.
-write_db $out/9_eco_repaired.odb
+write_db $output

@@ -9,12 +9,48 @@ source flow/extract_corners.tcl
 load_timing_session $out/9_eco_trunks.odb
 set block [ord::get_db_block]
 
+# Nets of the signal pass's remaining markers, trunks left out
+proc marker_nets { report } {
+  set names [dict create]
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      foreach source $sources {
+        if { [string match "net:*" $source] } {
+          set net [[ord::get_db_block] findNet [string range $source 4 end]]
+          if { $net != "NULL" && [$net getNonDefaultRule] == "NULL" } {
+            dict set names [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
+# Where the router leaves markers against a held trunk, the signal nets in
+# them lose their wires and are routed again, up to twice: a trunk cannot be
+# ripped up in the signal pass, so the router's own retries stay on the same
+# path (two shorts with delaynet_5_clk on Metal5 in run o06).
 proc route_again { tag } {
   global reports
-  set violations [route_signal_pass $reports/9_eco_drc_$tag -droute_end_iter 64 -verbose 1]
-  if { $violations > 0 } {
-    fail "ECO route $tag left $violations violations, see $reports/9_eco_drc_$tag.rpt"
+  for { set try 1 } { $try <= 3 } { incr try } {
+    set report $reports/9_eco_drc_${tag}_$try
+    # The ECO's routes converged within 20 iterations where they converged
+    # at all; beyond that the router only churned on held trunks (run o06).
+    set violations [route_signal_pass $report -droute_end_iter 24 -verbose 1]
+    if { $violations == 0 } {
+      return
+    }
+    set nets [marker_nets $report.rpt]
+    if { [llength $nets] == 0 } {
+      break
+    }
+    puts "ECO route $tag, try $try: $violations markers, nets routed again: $nets"
+    destroy_wires $nets
   }
+  fail "ECO route $tag left $violations violations, see $report.rpt"
 }
 
 route_again repair

@@ -268,6 +268,37 @@ proc route_signal_pass { drc_prefix args } {
   set violations [drt::detailed_route_num_drvs]
   restore_trunk_wires $saved
   give_guides $trunk_guides
-  puts "Signal pass violations: $violations"
-  return $violations
+  set artefacts [outline_artefacts ${drc_prefix}.rpt $routed]
+  puts "Signal pass violations: $violations, of which $artefacts between outlined trunk shapes alone"
+  return [expr { $violations - $artefacts }]
+}
+
+# A held trunk is read back at the layer's default width with its outline
+# patches over it, and where the wire ends on a partition's clock pin the two
+# leave a step that the router reports as a spacing error of the trunk with
+# itself (one at the top's clock pin of u_path2). The trunk's own wire, put
+# back after the pass, has no such step, and the router cannot touch a held
+# trunk, so a marker whose only source is one held trunk net is counted
+# apart here. Every other marker stands, and sign-off's DRC judges the layout.
+proc outline_artefacts { report held } {
+  set names [dict create]
+  foreach net $held {
+    dict set names "net:[$net getName]" 1
+  }
+  if { ![file exists $report] } {
+    fail "no router report $report"
+  }
+  set channel [open $report r]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      set sources [lsort -unique $sources]
+      if { [llength $sources] == 1 && [dict exists $names [lindex $sources 0]] } {
+        incr count
+        puts "Outline marker on held trunk [lindex $sources 0]"
+      }
+    }
+  }
+  close $channel
+  return $count
 }
