@@ -78,7 +78,7 @@ $(STAMPS)/$(1).sha: FORCE
 endef
 
 $(eval $(call stamp_rule,synth,$(RTL_FILES) flow/synth.tcl,flow/$(LEVEL).mk))
-$(eval $(call stamp_rule,floorplan,flow/floorplan.py flow/session.py $(FLOORPLAN_EXTRA)))
+$(eval $(call stamp_rule,floorplan,flow/floorplan.py flow/session.py $(PIN_TABLE) $(FLOORPLAN_EXTRA)))
 $(eval $(call stamp_rule,pdn,flow/pdn.tcl))
 $(eval $(call stamp_rule,place,flow/place.tcl $(SDC_FILE)))
 $(eval $(call stamp_rule,abstract,flow/abstract.tcl))
@@ -309,13 +309,13 @@ SIGNOFF_JOBS ?= 4
 CI_OUT        = build/signoff/ci
 CI_THREADS   ?= 6
 
-.PHONY: test test-model test-grade test-four-state test-bench test-flow test-early test-floorplan test-scan
+.PHONY: test test-model test-grade test-four-state test-bench test-flow test-early test-floorplan test-scan test-pins
 .PHONY: test-bench-tdl_path test-bench-moose_tdl
 
 test:
 	$(MAKE) --no-print-directory test-model test-grade test-four-state
 	$(MAKE) --no-print-directory -j 3 test-bench-tdl_path test-bench-moose_tdl test-flow
-	$(MAKE) --no-print-directory -j 3 test-early test-floorplan test-scan
+	$(MAKE) --no-print-directory -j 3 test-early test-floorplan test-scan test-pins
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -347,6 +347,23 @@ test-early:
 test-scan:
 	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=4 scan-sim
 	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=4 PARTITION_STAGE=abstract scan-sim
+
+# The pins of each stitched level must match its pin table, and a table with
+# one pin moved, one pin left out or one order swapped must fail
+test-pins:
+	for level in $(LEVELS); do \
+	  table=pins/$$level.pins; db=build/flow/$$level/5_scan.odb; work=build/flow/$$level/pins_damaged; \
+	  $(OPENROAD) -python -exit scripts/pin_table.py $$db --check $$table || exit 1; \
+	  first=$$(awk '!/^#/ && NF == 7 { print $$1; exit }' $$table); \
+	  awk -v pin=$$first '$$1 == pin { $$5 = $$5 + 1 } { print }' $$table > $$work.moved; \
+	  awk -v pin=$$first '$$1 != pin' $$table > $$work.missing; \
+	  awk -v pin=$$first '$$1 == pin { $$4 = $$4 + 1 } { print }' $$table > $$work.order; \
+	  for case in moved missing order; do \
+	    if $(OPENROAD) -python -exit scripts/pin_table.py $$db --check $$work.$$case > $$work.$$case.log; then \
+	      echo "pin_table.py passed the $$case table of $$level"; exit 1; fi; \
+	  done; \
+	done
+	@echo "pin tables matched both levels and every damaged table failed"
 
 # Each level must pass, every damaged copy must fail and the partition's
 # lean and full copies must pass. The check must also fail without a halo

@@ -234,14 +234,24 @@ placed inside the block's outline.
 9 Pin order
 ===========
 
-The pins of both levels are placed by ``flow/floorplan.py`` from the
-settings ``PIN_ORDER``, ``PIN_SPAN``, ``PIN_ORDER_EAST`` and ``PIN_SPAN_EAST``
-of ``flow/tdl_path.mk`` and the ``PIN_*`` settings of ``flow/moose_tdl.mk``:
-each group of ports is spread evenly over its span of its edge, each bus
-from bit 0 upwards. The partition's pins lie on Metal4 on its north edge, and
-the top's on Metal4 on its north edge and Metal3 on its west and east edges.
-The routed LEF of each level (section 10) gives every pin's rectangle. A
-separate pin-order file for the hand-off is not yet generated.
+Each level's pins are given by its pin table, ``pins/tdl_path.pins`` and
+``pins/moose_tdl.pins``: one row a signal port, with its side of the die,
+its layer, its order along that side (west to east, south to north), the
+position of its centre along the side and the pin's width and depth, in um.
+The floorplan (``flow/floorplan.py``) places every pin from the table and
+stops on a port that the table leaves out, a row that names no port, or an
+order that does not follow the positions. The partition's pins lie on Metal4
+on its north edge, with the sample inputs above the east column; the top's
+lie on Metal4 on its north edge (clock and reset at the centre, APB and scan
+beside them) and on Metal3 on its west (samples in) and east (samples out)
+edges.
+
+``make handoff`` checks the final database's pins against the table with
+``scripts/pin_table.py`` and writes the hand-off copy,
+``build/handoff/LEVEL/LEVEL.pins``, which says that it is generated and from
+what. ``make test-pins`` checks both stitched levels against their tables and
+sees the check fail on a table with one pin moved, one left out and one
+order changed.
 
 10 Views
 ========

@@ -462,72 +462,42 @@ def floorplan_top():
 # ------------------------------------------------------------------------------
 
 
-def bit_order(bterm):
-    match = re.match(r"(.*)\[(\d+)\]$", bterm.getName())
-    return (match.group(1), int(match.group(2))) if match else (bterm.getName(), -1)
-
-
-def pins_of(prefixes):
-    """Ports in the order of the given names, each bus from bit 0 upwards."""
-    chosen = []
-    for prefix in prefixes:
-        group = [bterm for bterm in block.getBTerms()
-                 if bit_order(bterm)[0] == prefix and bterm.getSigType() not in ("POWER", "GROUND")]
-        if not group:
-            fail(f"no port named {prefix}")
-        chosen += sorted(group, key=bit_order)
-    return chosen
-
-
-def place_pin_row(bterms, layer, edge, start, pitch):
-    size = "0.2 0.8" if edge in ("top", "bottom") else "0.8 0.2"
-    for index, bterm in enumerate(bterms):
-        along = start + index * pitch
-        x, y = {"top": (along, die_height), "bottom": (along, 0),
-                "left": (0, along), "right": (die_width, along)}[edge]
-        tcl(f"place_pin -pin_name {{{bterm.getName()}}} -layer {layer} "
-            f"-location {{{x:.3f} {y:.3f}}} -pin_size {{{size}}} -force_to_die_boundary")
-
-
-def spread(bterms, layer, edge, low, high):
-    pitch = (high - low) / max(len(bterms), 1)
-    place_pin_row(bterms, layer, edge, low + pitch / 2, pitch)
-
-
-# The sample inputs sit above the east column, so that the write data runs
-# down the column to the channels rather than across the banks.
-def place_partition_pins():
-    west = pins_of(env["PIN_ORDER"].split())
-    east = pins_of(env["PIN_ORDER_EAST"].split())
-    missing = {bterm.getName() for bterm in block.getBTerms()} - {bterm.getName() for bterm in west + east}
-    if missing:
-        fail(f"ports left out of PIN_ORDER and PIN_ORDER_EAST: {sorted(missing)[:8]}")
-    spread(west, env["PIN_LAYER"], "top", *numbers("PIN_SPAN"))
-    spread(east, env["PIN_LAYER"], "top", *numbers("PIN_SPAN_EAST"))
-
-
-def place_top_pins():
-    band_low, band_high = numbers("PIN_BAND")
-    spread(pins_of(env["PIN_WEST"].split()), env["PIN_LAYER_SIDE"], "left", band_low, band_high)
-    east_high = die_height - float(env["KEEPOUT_SIZE"]) - 10
-    spread(pins_of(env["PIN_EAST"].split()), env["PIN_LAYER_SIDE"], "right", band_low, east_high)
-
-    # Clock and reset sit at the middle of the north edge; the other groups
-    # run outward from them at a fixed pitch.
-    pitch = float(env["PIN_PITCH_NORTH"])
-    centre = pins_of(env["PIN_NORTH_CENTRE"].split())
-    west = pins_of(env["PIN_NORTH_WEST"].split())
-    east = pins_of(env["PIN_NORTH_EAST"].split())
-    middle = die_width / 2
-    place_pin_row(centre, env["PIN_LAYER"], "top", middle - pitch * (len(centre) - 1) / 2, pitch)
-    place_pin_row(west, env["PIN_LAYER"], "top", middle - pitch * (len(centre) / 2 + len(west) + 1), pitch)
-    place_pin_row(east, env["PIN_LAYER"], "top", middle + pitch * (len(centre) / 2 + 2), pitch)
-
-    placed = {bterm.getName() for bterm in block.getBTerms() if bterm.getBPins()}
-    missing = [bterm.getName() for bterm in block.getBTerms()
-               if bterm.getName() not in placed and bterm.getSigType() not in ("POWER", "GROUND")]
-    if missing:
-        fail(f"ports without a pin: {missing[:8]}")
+def place_pins_from_table(path):
+    """Every signal port at the side, layer, position and size its row gives."""
+    if not os.path.isfile(path):
+        fail(f"no pin table {path}")
+    rows = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 7:
+                fail(f"{path}:{number}: {len(fields)} fields, not 7")
+            name, side, layer, order, position, width, depth = fields
+            if name in rows:
+                fail(f"{path}:{number}: {name} listed twice")
+            if side not in ("north", "south", "east", "west"):
+                fail(f"{path}:{number}: no side {side}")
+            rows[name] = (side, layer, int(order), float(position), float(width), float(depth))
+    ports = {bterm.getName() for bterm in block.getBTerms()
+             if bterm.getSigType() not in ("POWER", "GROUND")}
+    if ports - set(rows):
+        fail(f"ports missing from {path}: {sorted(ports - set(rows))[:8]}")
+    if set(rows) - ports:
+        fail(f"{path} lists pins the netlist lacks: {sorted(set(rows) - ports)[:8]}")
+    # The order column must follow the positions along each side
+    for side in ("north", "south", "east", "west"):
+        on_side = sorted((row[3], row[2], name) for name, row in rows.items() if row[0] == side)
+        if [order for _, order, _ in on_side] != list(range(1, len(on_side) + 1)):
+            fail(f"{path}: the order on the {side} side does not follow the positions")
+    for name, (side, layer, order, position, width, depth) in rows.items():
+        x, y = {"north": (position, die_height), "south": (position, 0),
+                "west": (0, position), "east": (die_width, position)}[side]
+        size = f"{width} {depth}" if side in ("north", "south") else f"{depth} {width}"
+        tcl(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+            f"-pin_size {{{size}}} -force_to_die_boundary")
+    print(f"Pins placed from {path}: {len(rows)}")
 
 
 # ------------------------------------------------------------------------------
@@ -561,10 +531,9 @@ def report_utilization(macros):
 
 if env["FLOORPLAN_STYLE"] == "partition":
     macros = floorplan_partition()
-    place_partition_pins()
 else:
     macros = floorplan_top()
-    place_top_pins()
+place_pins_from_table(env["PIN_TABLE"])
 
 report_utilization(macros)
 tcl(f"write_db {out}/2_floorplan.odb")

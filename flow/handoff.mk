@@ -42,6 +42,11 @@ handoff:
 	  cp constraints/$(DESIGN_NAME).$$mode.sdc $(HANDOFF_DIR)/$(DESIGN_NAME).$$mode.sdc; \
 	done
 
+# The pin order: the level's pin table, checked against the final database
+# and copied, marked as generated
+	$(OPENROAD) -python -exit scripts/pin_table.py $(OUT)/9_final.odb --check $(PIN_TABLE) \
+	  --copy $(HANDOFF_DIR)/$(DESIGN_NAME).pins
+
 # The netlist written from the database must be the flow's own, or the
 # database and the netlist come from different runs.
 	cmp -s $(HANDOFF_DIR)/$(DESIGN_NAME).v $(OUT)/9_final.v \
@@ -57,6 +62,7 @@ handoff:
 	  row $(DESIGN_NAME).lef abstract - -; \
 	  row $(DESIGN_NAME).v "netlist" - -; \
 	  row $(DESIGN_NAME)_pg.v "netlist with supply pins" - -; \
+	  row $(DESIGN_NAME).pins "pin order" - -; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    case $$corner in slow*) rc="max RC" ;; fast*) rc="min RC" ;; *) rc="typical RC" ;; esac; \
 	    row $(DESIGN_NAME)_$$corner.lib "timing model" $$corner func; \

@@ -51,15 +51,10 @@ export BLOCK_SPACING     = 40
 export MACRO_HALO        = 5
 export KEEPOUT_SIZE      = 150
 export KEEPOUT_LAYERS    = Metal1 Metal2 Metal3 Metal4 TopMetal1 TopMetal2
-export PIN_LAYER         = Metal4
-export PIN_LAYER_SIDE    = Metal3
-export PIN_BAND          = 1563 1823
-export PIN_PITCH_NORTH   = 4.8
-export PIN_WEST          = in_valid in_data
-export PIN_EAST          = out_valid out_data
-export PIN_NORTH_WEST    = scan_in scan_en test_mode presetn pclk paddr psel penable pwrite pwdata
-export PIN_NORTH_CENTRE  = clk rst_n
-export PIN_NORTH_EAST    = prdata pready pslverr tick scan_out
+# Every signal pin's side, layer, position and size (clock and reset at the
+# north centre, APB and scan beside them on Metal4, samples in on the west
+# and out on the east edge on Metal3)
+export PIN_TABLE         = pins/moose_tdl.pins
 
 # Guides for the top's own logic: centre x and y, height (um), then members.
 # The plan puts the first combiner level over the partition boundary that it

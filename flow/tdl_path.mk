@@ -49,11 +49,9 @@ export CHANNEL_FLOP_ROWS = 4
 export COLUMN_UNITS      = u_crossbar u_fir u_delay u_write
 export COLUMN_CELLS      = fill_read fill_capture rotate_read rotate_capture
 export CHANNEL_DRIVER    = sg13g2_buf_8
-export PIN_LAYER         = Metal4
-export PIN_SPAN          = 20 690
-export PIN_ORDER         = scan_in scan_en test_mode rst_n cfg_apply cfg_delay cfg_fraction cfg_gain_i cfg_gain_q cfg_ramp cfg_enable cfg_inject clk out_valid out_data err_parity scan_out
-export PIN_SPAN_EAST     = 712 870
-export PIN_ORDER_EAST    = in_valid in_data
+# Every signal pin's side, layer, position and size (the pins on Metal4 along
+# the north edge, the sample inputs above the east column)
+export PIN_TABLE         = pins/tdl_path.pins
 
 # ------------------------------------------------------------------------------
 # Power grid
