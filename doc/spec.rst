@@ -552,6 +552,15 @@ against the partitions' internal insertion delay. The insertion delay must stay
 at or below 5.1 ns, and the skew at or below 0.7 ns, over all core registers
 and macro clock pins, measured flat across both levels.
 
+A trunk cannot run north or south over a bank: the SRAM obstructs Metal1 to
+Metal4, and Metal5 runs east and west. A trunk into an SRAM pin channel
+therefore runs to the west edge or the east column and back along the
+channel, two to four times its pins' bounding box (run k03). The partition's
+tree is balanced on globally routed estimates, which see that detour, after
+the tree builder's own balance on straight-line estimates. The trunks are
+detail-routed first, alone on Metal4 and Metal5, and the other nets around
+them.
+
 Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
 ``tdl_clock_gate``. They stop the read side of a disabled path and the
 register-file banks between writes.

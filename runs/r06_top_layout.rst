@@ -1,0 +1,62 @@
+=========================================
+r06 Top layout at the frozen outline
+=========================================
+
+The top was built from synthesis to its ECO stage on the routed views of the
+o05 partition (``PARTITION_STAGE=views``), with the flow of commit 2e61e45
+and the partition LEF's opened clock pin of commit 90204ed: floorplan to
+global route at five threads, route and ECO at eight and six. It has no
+sign-off run; every figure below is the flow's own.
+
+1. Stages
+=========
+
+===============  ===============================================  =========  =========
+Stage            Parasitics                                       Setup      Hold
+===============  ===============================================  =========  =========
+clock tree       estimated, both corners loaded                   +0.138 ns  +0.052 ns
+global route     global-route estimate, after repair              +0.155 ns  +0.051 ns
+route            extracted in the route session                   +1.370 ns  -0.112 ns
+before ECO       extracted as sign-off does, one corner loaded    +0.289 ns  +0.030 ns
+===============  ===============================================  =========  =========
+
+* Clock tree: the flat estimate over the top's registers and each partition's
+  sinks (the partition latency taken from the routed views) is 3.300 to
+  3.884 ns at slow (spread 0.585 ns) and 1.279 to 1.629 ns at fast (0.350
+  ns); the four partition clock pins are reached at 1.186 to 1.332 ns at
+  slow.
+* Global route: no overflow (27.9% of the tracks used).
+* Trunk session: 216 trunk nets routed alone in 139 s with no violation; one
+  trunk took a diode and was routed again.
+* Signal session: 1,500 s, one marker left: a spacing error of the trunk to
+  ``u_path2``'s clock pin with itself, where the held trunk, read back at
+  default width under its outline patches, ends on the pin. The trunk
+  session had routed the same wire without a violation; the marker is counted
+  apart (``flow/trunk_route.tcl``, ``outline_artefacts``) and the top's DRC at
+  sign-off is what judges it.
+* ECO, setup step at slow: 63 slew violations, 44 cells resized and 18
+  buffers put in, no setup violation; hold step at fast: 24 endpoints, 12
+  hold buffers.
+
+2. Findings on the way
+======================
+
+* A trial route on the views of run o04, before the LEF change, ended after
+  64 iterations with 8 Metal4 spacing markers, two at each partition's clock
+  pin: the partition's LEF obstructed Metal4 over its whole outline, pin
+  included, and the double-width trunk wire overhangs the 0.2 um pin. The
+  partition's LEF now opens the obstruction beside its clock pin by the
+  rule's width and spacing (``flow/abstract.tcl``, ``open_clock_pins``).
+* The first ECO run's antenna round left 23 markers, all on held trunks
+  alone. That run then stopped in its last lines, on a script that had been
+  edited while it ran, and wrote no database; the ECO was run again.
+* In that antenna round, two trunks (``clknet_5_18_0_clk_regs`` and
+  ``clknet_5_18_1_clk_regs``) took diodes and were routed with the signal
+  nets, so the top's trunk rule may fail on them.
+
+3. Not done
+===========
+
+The top was not streamed or signed off at this outline in this run, so the
+top's DRC, LVS, timing, electrical checks, trunk report, flat timing and
+flat clock skew stand unmeasured.

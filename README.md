@@ -8,24 +8,28 @@ four paths are summed per lane, scaled and sent on. The block is implemented
 on IHP SG13G2 at 117.5 MHz on the long-life (aged) grade, as four hardened
 `tdl_path` partitions under the top `moose_tdl`.
 
-![moose_tdl placed](doc/img/moose_tdl_place.png)
+![moose_tdl routed](doc/img/moose_tdl_route.png)
 
-The top at the frozen outline, placed on the partition's placement views
-(run n02, trial g): the four partitions in a row along the south edge, the
-top logic in the 300 um band above them, and the monitor keep-out at the
-north-east corner. The top was not routed at this outline; its placement
-and clock tree on the routed views are run t07.
-The routed partition (run o04) is pictured in the specification, section
-6.2. Pictures are written by `flow/image.tcl` and reduced with ImageMagick.
+The top at the frozen outline after its detailed route (run r06, database
+`8_route`): the four partitions in a row along the south edge, the top's
+logic and its routing in the 300 um band above them, and the monitor
+keep-out at the north-east corner. The routed partition is pictured in the
+specification, section 6.2. Pictures are written by `flow/image.tcl` and
+reduced with ImageMagick.
 
-**Status: not signed off.** The partition is laid out, routed, filled and
-streamed at the frozen outline, and its whole `signoff run --record` (run
-o04) passes 26 checks, DRC, LVS, IR and the die-area goal among them, and
-fails on setup (-0.137 ns on 3 endpoints) and slew (65 pins over 0.9 ns),
-both from the ECO stage's full route. The top is placed with its clock
-tree at the frozen outline but not routed, so it has no sign-off run at this
-outline, and the flat checks could not be made. Every miss stands in
-`signoff/pending` with its figure and cause.
+**Status: not signed off.** Both levels are laid out at the frozen outline. The
+partition, rebuilt from synthesis with the flow of commit 2e61e45, passes 27
+checks of its whole `signoff run --record` (run o05), DRC, LVS, IR, routing,
+antenna, equivalence, gate-level simulation, mutants and the die-area goal
+among them, and its trunk report lists no exception; it misses recovery by
+12 ps on `rst_n` and the 0.9 ns slew limit on 7 pins of the scan-enable tree
+in shift mode. Both causes are fixed in the ECO stage of commit 90204ed,
+but its run in that state stopped on two shorts between signal nets and a
+held clock trunk (run e02), so the partition was not signed off again. The
+top is placed on the routed partition's views, its clock tree built and
+detail-routed (run r06); its ECO stage did not finish in this session, and
+it has no sign-off run at this outline, so the flat checks were not made. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
 under `rtl/`. The layout uses the outline that the frozen RTL's measured
@@ -36,23 +40,26 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures. Every run is listed in `runs/runs.csv`, and each record named in
+figures. The partition's figures come from run o05 (flow of commit 2e61e45),
+the top's from run r06 (flow of commits 2e61e45 and 90204ed), the
+estimates of flat skew from runs k03 and r06. Every run is listed in
+`runs/runs.csv`, and each record named in
 the last column is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path -0.137 ns on 3 of 3,106 endpoints (missed); moose_tdl +0.028 ns after its clock tree on the partition's routed views | o04, t07 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.026 ns; moose_tdl +0.050 ns after its clock tree | o04, t07 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o04 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o04 |
-| Partition utilization | 52% (50% to 54%) | 50.4% of the core less macros and halos (335,811 um2 of cells) | `make utilization` on o04 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2 (passes); top floorplan 6,793,298 um2, not signed off | o04, n02 |
-| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | not measured at the frozen outline (top not routed) | none |
-| Flat timing across the hierarchy | no negative slack | not measured at the frozen outline | none |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 90 of 178 trunk nets carry Metal2 or Metal3 away from their pins, one rule dropped by the global router (missed) | trunk report on o04 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: 65 pins over 0.9 ns at slow (missed); fanout, capacitance, clock slew and port buffers pass | o04 |
-| Static IR drop | 1.25% per level | tdl_path passes | o04 |
-| DRC, LVS, antennas | no violation | tdl_path clean | o04 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path: setup passes; recovery -0.012 ns on 6 of 320 `rst_n` endpoints (missed); moose_tdl: +0.289 ns with one corner loaded on the ECO's own extraction before its repair (not signed off) | o05, r06 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.074 ns; moose_tdl +0.030 ns with one corner loaded before the ECO's hold repair (not signed off) | o05, r06 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o05 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o05 |
+| Partition utilization | 52% (50% to 54%) | 50.6% of the core less macros and halos (337,301 um2 of cells; `scripts/utilization.py` on the o05 database) | o05 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2 (passes); top floorplan 6,793,298 um2, not signed off | o05, r06 |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | not measured on sign-off data; estimates: partition sinks 0.358 ns apart at slow after the routed balance (0.805 ns before), top tree 3.300 to 3.884 ns flat at slow (0.585 ns) | k03, r06 |
+| Flat timing across the hierarchy | no negative slack | not measured at the frozen outline (no top sign-off run) | none |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 374 trunk nets, no exception; moose_tdl: not measured on a finished layout | o05, r06 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: 7 scan-enable pins over 0.9 ns in shift mode (missed); clock slew, fanout, capacitance and port buffers pass | o05 |
+| Static IR drop | 1.25% per level | tdl_path passes | o05 |
+| DRC, LVS, antennas | no violation | tdl_path clean | o05 |
 
 ## Closed and open
 
@@ -79,69 +86,81 @@ Closed:
   clock split into groups of eight, cut read-capture leaves, ECO repairs
   without `sg13g2_buf_1` and `sg13g2_buf_2`, and repair buffers that would
   cross the banks moved into the column after every repair.
-- The ECO stage reads parasitics extracted as sign-off extracts them (the
-  kit's rules, the technology LEF's cut resistances, capacitance times 1.12
-  and 0.88) and reports its final timing with one corner loaded
-  (`flow/corner_timing.tcl`).
+- The partition's clock tree is balanced on globally routed estimates before
+  global routing (`flow/clock_balance.tcl`, run k03): trunks held to Metal4
+  and Metal5 detour round the SRAMs, which the tree builder's straight-line
+  estimate does not see. The estimated sink spread at slow went from 0.805
+  to 0.358 ns.
+- Trunks are detail-routed first, alone on Metal4 and Metal5, in a session of
+  their own (`flow/route_trunks.tcl`), and the other nets around them with
+  the trunks held. The partition's trunk report lists no exception over 374
+  trunk nets (run o05), the net whose rule the global router dropped
+  included.
+- The ECO stage repairs with one corner loaded in each of two sessions
+  (setup and slew at slow, hold at fast), reads parasitics extracted from the
+  written database as sign-off extracts them, lifts the case analysis of
+  `scan_en` and `test_mode` for its electrical repair, and routes only the
+  nets that it touched; no DRT-1010 since. In run o05 its one-corner timing
+  gave sign-off's setup figure to the picosecond (-0.012 ns); at fast it read
+  +0.051 ns against sign-off's +0.074 ns on the same path and the same SPEF.
+- The partition LEF opens its Metal4 obstruction beside the clock pin, where
+  the top's double-width trunk lands (the top's trial route had 8 unrepairable
+  spacing errors there).
+- Pin tables (`pins/tdl_path.pins`, `pins/moose_tdl.pins`) from which the
+  floorplan places every pin; `make handoff` checks the final database
+  against the table and writes the hand-off copy, and `make test-pins` sees
+  the check fail on damaged tables.
 - The routed views read their extracted SPEF back before the timing model is
-  written; before this, the views held no wire delay.
+  written, and each corner's view is written in a session of its own.
 - The hand-off target (`make handoff`), the abstract check
   (`make abstract-check`, `make test-abstract-check`) and the integration
   notes.
 - The project's own checks: floorplan and scan targets, four-state reset
   simulation, scan shift simulation, trunk report, flat timing, flat clock
-  skew and insertion, partition utilization, and the abstract check, each
-  seen to fail on a bad input.
+  skew and insertion, partition utilization, pin tables and the abstract
+  check, each seen to fail on a bad input.
 
 Open:
-- Partition setup misses by 0.137 ns on 3 endpoints and 65 pins exceed the
-  0.9 ns slew limit (run o04). The ECO's route of the touched nets stopped on
-  DRT-1010 for 26 nets whose wires the router read as non-orthogonal, and
-  its fallback routed every net again, after which the wires no longer
-  matched the parasitics that the repair had used. The cause of those
-  non-orthogonal wires was not found; the database before the ECO has none.
-- The ECO's own extraction inside its session read 27% more capacitance
-  than sign-off's on the same database (its report said -0.960 ns where
-  sign-off said -0.137 ns). The ECO now extracts in a fresh session as
-  sign-off does, which gives sign-off's figure in a probe (record o04,
-  section 3), but the ECO has not been run again with it.
-- The top was placed and its clock tree built on the partition's routed
-  views at the frozen outline (runs n02, t07), and not routed, streamed or
-  signed off. Its last whole run (o03) is on the first-estimate outline.
-  The flat timing and flat clock checks need both sign-off runs and were
-  not made at this outline.
+- The partition's sign-off (run o05) misses recovery by 12 ps on `rst_n` and
+  the slew limit on 7 scan-enable pins in shift mode; the ECO of commit
+  90204ed removes both causes, but its run in this state stopped on two
+  Metal5 shorts between signal nets and the held trunk `delaynet_5_clk`
+  along bank 3's north edge, which rerouting the signal nets twice did not
+  clear (run e02). Rerouting the trunk with them needs a trunk session
+  inside the ECO's route.
+- The top is laid out at the frozen outline through its detailed route
+  (run r06); its ECO stage did not finish in this session, and it
+  has no sign-off run, so its DRC, LVS, timing, electrical limits, trunk
+  report, flat timing and flat clock skew are not measured on sign-off's
+  data. Its route leaves one marker at `u_path2`'s clock pin that the flow
+  counts as an artefact of the held trunk's outline; only the top's DRC can
+  clear it. Two top trunks were routed with the signal nets in the ECO's
+  antenna round.
+- A marker whose only source is a held trunk is counted apart from the
+  router's violations (`outline_artefacts` in `flow/trunk_route.tcl`); the
+  outline copies that let the trunks be held (a trunk read back into a new
+  router session takes the layer's default width) are the weak point of the
+  two-session route.
+- The ECO's hold at fast reads 23 ps below sign-off's on the same path and
+  SPEF (run o05); the issue asks for 20 ps. The cause was not found.
 - The top's guides (combiner levels over the partition boundaries, output
   stage at the east end, register file by the APB pins) are not applied:
   with all four the band overflowed by 12,182 in a trial route, and with any
   of them the placement stopped in the resizer (RSZ-2008) or in its check
-  (run n02). Without them the register file lies by the APB pins and the
-  combiner and output stage in the middle and east of the band.
-- Trunk rule: 90 of 178 partition trunk nets carry Metal2 or Metal3
-  segments away from their pins, and the global router dropped the rule on
-  one net to reduce congestion. The cause (the detailed router takes one
-  layer range for every net, and pin guides reach down to Metal3) and a
-  two-session route that leaves no exception but the dropped rule were
-  found on a copy (run x01), and are not in the flow.
-- The routed partition's own clock arrivals spread from 1.543 to 2.512 ns
-  over its 1,468 register and SRAM clock pins at slow (0.617 to 1.143 ns at
-  fast), measured by the abstract check on the o04 layout, against 1.878 to
-  2.348 ns at its clock tree (run k02). That spread alone exceeds the 0.7 ns
-  target of flat skew over both levels; where it grew after the tree was not
-  analysed.
+  (run n02).
 - `make signoff` (both levels from a clean checkout, both sign-off runs and
-  the own checks) has not been run in one go.
+  the own checks) has not been run in one go, and release 1.0 is not made.
+  The stages of run o05 were run once each in order; the route stage's stamp
+  was updated by hand after a change that only counts outline markers, of
+  which that route had none.
 - The kit has no SRAM view at -40 C: its `fast_1p32V_m55C` view stands in
   for the corner `fast_1p32V_m40C` at both levels.
-- The hand-off views of the partition pass the abstract check at all three
-  corners (17 of 17 items, run a01).
 - Mutant survivors that are argued equivalent in the design review:
   `apply_pending` never reset in `tdl_path`, `cfg_apply` stuck at 1 in a
   profile load, and `u_commit.load` inverted for the ramp field (equivalent
   in functional mode only).
-- The hand-off views of the partition were built from the o04 layout, which
-  is not signed off; the top's were not built. The pin order of both levels
-  comes from the `PIN_*` settings of the flow, and a separate pin-order file
-  for the hand-off is not generated. Release 1.0 is not made.
+- The hand-off views of the partition were last checked (run a01) on the o04
+  layout; the top's hand-off views were not built.
 
 ## Building and testing
 
@@ -154,12 +173,17 @@ four-state simulation, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the flow through placement and scan stitching of `tdl_path`
 and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
-on a damaged copy of each, and the scan shift simulation of both levels. It
-took 13 minutes in a clean clone with an empty HOME (commit d34452f).
+on a damaged copy of each, the pin tables against both stitched levels and
+against damaged tables, and the scan shift simulation of both levels. It
+took 16 minutes in a clean clone with an empty HOME (commit 6cd3c73), while
+two layout runs shared the machine.
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
-`global-route`, `route`, `eco`, `gds` and, for the partition, `views`. The
+`global-route` (for the partition, the routed clock balance first),
+`route` (trunk session, then signal session), `eco` (setup session at slow,
+hold session at fast, trunk session, signal route with antenna rounds),
+`gds` and, for the partition, `views`. The
 top takes the partition's routed views with `PARTITION_STAGE=views`. Each
 stage is redone when the content of its sources or settings changes.
 
