@@ -23,7 +23,7 @@ if { $step == "setup" } {
   set input  $out/9_eco_setup.odb
   set output $out/9_eco_repaired.odb
 }
-load_corner_session $input $corner
+load_timing_session $input [list $corner]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(CLOCK_ROUTING_LAYERS)
 set_layer_adjustments

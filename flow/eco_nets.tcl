@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_nets.tcl : session and net queries shared by the ECO sessions
+# eco_nets.tcl : net queries shared by the ECO sessions
 # ==============================================================================
 
 proc pin_ids { net } {
@@ -28,23 +28,4 @@ proc destroy_wires { names } {
     incr count
   }
   return $count
-}
-
-# One corner loaded, as sign-off times each corner: the SDC's reference
-# pin for the port budgets (at_mean_arrival) is then chosen at that corner
-# alone. With both corners loaded it chose a pin 86 ps earlier at slow.
-proc load_corner_session { odb corner } {
-  global corner_libs
-  read_db $odb
-  define_corners $corner
-  foreach lib [dict get $corner_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-  set_cell_rules
-  set_parasitics
-  set ::clock_tree_built 1
-  read_constraints $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  sta::set_recovery_removal_checks_enabled 1
-  sta::set_gated_clk_checks_enabled 1
 }

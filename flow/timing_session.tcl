@@ -7,11 +7,18 @@ source flow/common.tcl
 set slow slow_1p08V_125C_aged
 set fast fast_1p32V_m40C
 
-proc load_timing_session { odb } {
+# Both corners by default. The ECO loads one corner a session, as sign-off
+# times each corner: the SDC's reference pin for the port budgets
+# (at_mean_arrival) is then chosen at that corner alone; with both corners
+# loaded it chose a pin 86 ps earlier at slow (run o05).
+proc load_timing_session { odb { corners {} } } {
   global corner_libs slow fast
+  if { $corners == {} } {
+    set corners [list $slow $fast]
+  }
   read_db $odb
-  define_corners $slow $fast
-  foreach corner [list $slow $fast] {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib [dict get $corner_libs $corner] {
       read_liberty -corner $corner $lib
     }
@@ -21,6 +28,8 @@ proc load_timing_session { odb } {
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
 }
 
 proc summary { file } {
