@@ -5,8 +5,8 @@ r06 Top layout at the frozen outline
 The top was built from synthesis to its ECO stage on the routed views of the
 o05 partition (``PARTITION_STAGE=views``), with the flow of commit 2e61e45
 and the partition LEF's opened clock pin of commit 90204ed: floorplan to
-global route at five threads, route and ECO at eight and six. It has no
-sign-off run; every figure below is the flow's own.
+global route at five threads, route and ECO at eight and six. It has no whole
+sign-off run; section 3 gives the sign-off timing checks that were run.
 
 1. Stages
 =========
@@ -54,9 +54,35 @@ before ECO       extracted as sign-off does, one corner loaded    +0.289 ns  +0.
   ``clknet_5_18_1_clk_regs``) took diodes and were routed with the signal
   nets, so the top's trunk rule may fail on them.
 
-3. Not done
+3. ECO and sign-off's timing checks
+===================================
+
+The ECO (commit 90204ed, six threads) ended with no electrical violator and,
+with one corner loaded, setup +0.302 ns at slow and hold +0.035 ns at fast
+(+0.289 and +0.052 ns with both loaded). Its signal routes left only markers
+on held trunks alone (16 after the repair, 23 after the antenna round, on
+``clknet_1_1_4_clk``, ``clknet_5_20_1_clk_regs`` and ``net6932``). The
+database was streamed with the o05 partition's GDS.
+
+``signoff run signoff/moose_tdl.toml --only slack,electrical,clocks -j 10``
+was run on it (not whole, not recorded):
+
+==========  ==============================================================
+Check       Finding
+==========  ==============================================================
+slack       39 of 39 items pass: setup +0.302 ns, hold +0.068 ns
+clocks      16 of 16 items pass
+electrical  every item passes, port buffers included; the pending row on
+            port buffers no longer fails (removed)
+==========  ==============================================================
+
+The ECO's setup figure agrees with sign-off's within 1 ps; its hold figure
+is 33 ps below sign-off's, as in the partition's run o05 (23 ps).
+
+4. Not done
 ===========
 
-The top was not streamed or signed off at this outline in this run, so the
-top's DRC, LVS, timing, electrical checks, trunk report, flat timing and
-flat clock skew stand unmeasured.
+The top's whole sign-off run (DRC, LVS, IR, the levels check and the rest)
+was not made in this session, so the top's DRC, LVS and trunk report stand
+unmeasured. The partition views under the top are those of run o05, which
+does not pass.

@@ -36,5 +36,5 @@ a01,2026-12-20,856e84c,tdl_path,abstract check,not run,not run,not run,not run,n
 x01,2026-12-20,e6a0cd4,tdl_path,route experiment,not run,not run,not run,not run,0,not measured
 k03,2026-12-20,2e61e45,tdl_path,clock balance,-0.912,-58.904,-0.132,0,not run,not measured
 o05,2026-12-20,2e61e45,tdl_path,signoff,-0.012,-0.066,0.074,0,0,337301
-r06,2026-12-20,90204ed,moose_tdl,route,1.370,0.000,-0.112,0,1 marker (outline),not measured
+r06,2026-12-20,90204ed,moose_tdl,eco (signoff slack clocks electrical),0.302,0.000,0.068,0,not run,not measured
 e02,2026-12-20,90204ed,tdl_path,eco (stopped),0.007,0.000,-0.136,not run,2 shorts,not measured

@@ -26,9 +26,10 @@ among them, and its trunk report lists no exception; it misses recovery by
 in shift mode. Both causes are fixed in the ECO stage of commit 90204ed,
 but its run in that state stopped on two shorts between signal nets and a
 held clock trunk (run e02), so the partition was not signed off again. The
-top is placed on the routed partition's views, its clock tree built and
-detail-routed (run r06); its ECO stage did not finish in this session, and
-it has no sign-off run at this outline, so the flat checks were not made. Every miss stands in `signoff/pending` with its figure and
+top is placed on the routed partition's views, routed and taken through its
+ECO stage (run r06); sign-off's timing, clock and electrical checks pass on
+it (setup +0.302 ns, hold +0.068 ns), but its whole sign-off run (DRC, LVS,
+levels and the rest) was not made. Every miss stands in `signoff/pending` with its figure and
 cause.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
@@ -48,8 +49,8 @@ the last column is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path: setup passes; recovery -0.012 ns on 6 of 320 `rst_n` endpoints (missed); moose_tdl: +0.289 ns with one corner loaded on the ECO's own extraction before its repair (not signed off) | o05, r06 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.074 ns; moose_tdl +0.030 ns with one corner loaded before the ECO's hold repair (not signed off) | o05, r06 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path: setup passes; recovery -0.012 ns on 6 of 320 `rst_n` endpoints (missed); moose_tdl +0.302 ns (sign-off's timing checks only, on the o05 partition's views) | o05, r06 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.074 ns; moose_tdl +0.068 ns (sign-off's timing checks only) | o05, r06 |
 | Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o05 |
 | Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o05 |
 | Partition utilization | 52% (50% to 54%) | 50.6% of the core less macros and halos (337,301 um2 of cells; `scripts/utilization.py` on the o05 database) | o05 |
@@ -57,7 +58,7 @@ the last column is in `runs/`.
 | Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | not measured on sign-off data; estimates: partition sinks 0.358 ns apart at slow after the routed balance (0.805 ns before), top tree 3.300 to 3.884 ns flat at slow (0.585 ns) | k03, r06 |
 | Flat timing across the hierarchy | no negative slack | not measured at the frozen outline (no top sign-off run) | none |
 | Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 374 trunk nets, no exception; moose_tdl: not measured on a finished layout | o05, r06 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: 7 scan-enable pins over 0.9 ns in shift mode (missed); clock slew, fanout, capacitance and port buffers pass | o05 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: 7 scan-enable pins over 0.9 ns in shift mode (missed); clock slew, fanout, capacitance and port buffers pass; moose_tdl: every electrical item passes, port buffers included | o05, r06 |
 | Static IR drop | 1.25% per level | tdl_path passes | o05 |
 | DRC, LVS, antennas | no violation | tdl_path clean | o05 |
 
@@ -128,11 +129,10 @@ Open:
   along bank 3's north edge, which rerouting the signal nets twice did not
   clear (run e02). Rerouting the trunk with them needs a trunk session
   inside the ECO's route.
-- The top is laid out at the frozen outline through its detailed route
-  (run r06); its ECO stage did not finish in this session, and it
-  has no sign-off run, so its DRC, LVS, timing, electrical limits, trunk
-  report, flat timing and flat clock skew are not measured on sign-off's
-  data. Its route leaves one marker at `u_path2`'s clock pin that the flow
+- The top is laid out at the frozen outline through its ECO stage (run
+  r06), on the views of the o05 partition, which does not pass. Only
+  sign-off's slack, clocks and electrical checks were run on it (all
+  pass); its DRC, LVS, trunk report and levels check are not measured. Its route leaves one marker at `u_path2`'s clock pin that the flow
   counts as an artefact of the held trunk's outline; only the top's DRC can
   clear it. Two top trunks were routed with the signal nets in the ECO's
   antenna round.
@@ -141,8 +141,10 @@ Open:
   outline copies that let the trunks be held (a trunk read back into a new
   router session takes the layer's default width) are the weak point of the
   two-session route.
-- The ECO's hold at fast reads 23 ps below sign-off's on the same path and
-  SPEF (run o05); the issue asks for 20 ps. The cause was not found.
+- The ECO's hold at fast reads below sign-off's: 23 ps on the partition
+  (run o05, same path and SPEF) and 33 ps on the top (run r06); the issue
+  asks for 20 ps. Setup agrees within 1 ps at both levels. The cause was
+  not found.
 - The top's guides (combiner levels over the partition boundaries, output
   stage at the east end, register file by the APB pins) are not applied:
   with all four the band overflowed by 12,182 in a trial route, and with any
@@ -175,8 +177,8 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 16 minutes in a clean clone with an empty HOME (commit 6cd3c73), while
-two layout runs shared the machine.
+took 14 minutes in a clean clone with an empty HOME (commit b3d0f95), while
+a layout run shared the machine.
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
