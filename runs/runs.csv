@@ -38,3 +38,4 @@ k03,2026-12-20,2e61e45,tdl_path,clock balance,-0.912,-58.904,-0.132,0,not run,no
 o05,2026-12-20,2e61e45,tdl_path,signoff,-0.012,-0.066,0.074,0,0,337301
 r06,2026-12-20,90204ed,moose_tdl,eco (signoff slack clocks electrical),0.302,0.000,0.068,0,not run,not measured
 e02,2026-12-20,90204ed,tdl_path,eco (stopped),0.007,0.000,-0.136,not run,2 shorts,not measured
+f02,2026-12-20,3ab98cf,both,flat checks,0.135,0.000,0.047,not run,not run,not measured

@@ -29,7 +29,9 @@ held clock trunk (run e02), so the partition was not signed off again. The
 top is placed on the routed partition's views, routed and taken through its
 ECO stage (run r06); sign-off's timing, clock and electrical checks pass on
 it (setup +0.302 ns, hold +0.068 ns), but its whole sign-off run (DRC, LVS,
-levels and the rest) was not made. Every miss stands in `signoff/pending` with its figure and
+levels and the rest) was not made. Flat over both levels, timing and clock
+skew pass (run f02: skew 0.553 ns, insertion 4.208 ns, setup +0.135 ns,
+hold +0.047 ns). Every miss stands in `signoff/pending` with its figure and
 cause.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
@@ -43,7 +45,7 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 The table below compares the specification's targets with the measured
 figures. The partition's figures come from run o05 (flow of commit 2e61e45),
 the top's from run r06 (flow of commits 2e61e45 and 90204ed), the
-estimates of flat skew from runs k03 and r06. Every run is listed in
+flat figures from run f02. Every run is listed in
 `runs/runs.csv`, and each record named in
 the last column is in `runs/`.
 
@@ -55,8 +57,8 @@ the last column is in `runs/`.
 | Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o05 |
 | Partition utilization | 52% (50% to 54%) | 50.6% of the core less macros and halos (337,301 um2 of cells; `scripts/utilization.py` on the o05 database) | o05 |
 | Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2 (passes); top floorplan 6,793,298 um2, not signed off | o05, r06 |
-| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | not measured on sign-off data; estimates: partition sinks 0.358 ns apart at slow after the routed balance (0.805 ns before), top tree 3.300 to 3.884 ns flat at slow (0.585 ns) | k03, r06 |
-| Flat timing across the hierarchy | no negative slack | not measured at the frozen outline (no top sign-off run) | none |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.553 ns at slow and 0.338 ns at fast over 7,296 sinks, insertion 4.208 ns (passes, on the o05 partition and the r06 top) | f02 |
+| Flat timing across the hierarchy | no negative slack | setup +0.135 ns, hold +0.047 ns, func and shift (passes, on the o05 partition and the r06 top) | f02 |
 | Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 374 trunk nets, no exception; moose_tdl: not measured on a finished layout | o05, r06 |
 | Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: 7 scan-enable pins over 0.9 ns in shift mode (missed); clock slew, fanout, capacitance and port buffers pass; moose_tdl: every electrical item passes, port buffers included | o05, r06 |
 | Static IR drop | 1.25% per level | tdl_path passes | o05 |
@@ -132,7 +134,8 @@ Open:
 - The top is laid out at the frozen outline through its ECO stage (run
   r06), on the views of the o05 partition, which does not pass. Only
   sign-off's slack, clocks and electrical checks were run on it (all
-  pass); its DRC, LVS, trunk report and levels check are not measured. Its route leaves one marker at `u_path2`'s clock pin that the flow
+  pass), and the flat checks pass on that pair of layouts (run f02); its
+  DRC, LVS, trunk report and levels check are not measured. Its route leaves one marker at `u_path2`'s clock pin that the flow
   counts as an artefact of the held trunk's outline; only the top's DRC can
   clear it. Two top trunks were routed with the signal nets in the ECO's
   antenna round.
