@@ -23,6 +23,22 @@ proc is_partition { inst } {
   return [expr { [[$inst getMaster] getName] == $::env(BLOCK_MASTER) }]
 }
 
+# Sinks by the clock gate above them
+proc branch_name { iterm } {
+  set net [$iterm getNet]
+  while { 1 } {
+    set driver [driver_iterm $net]
+    if { $driver == "NULL" } {
+      return "ungated registers"
+    }
+    set inst [$driver getInst]
+    if { ![is_clock_buffer $inst] } {
+      return "behind [$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Nets of one clock's tree from its port down, through buffers and, when
 # asked, through clock gates
 proc tree_nets { port through_gates } {

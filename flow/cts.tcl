@@ -394,22 +394,6 @@ estimate_parasitics -placement
 # Reports
 # ------------------------------------------------------------------------------
 
-# Sinks by the clock gate above them
-proc branch_name { iterm } {
-  set net [$iterm getNet]
-  while { 1 } {
-    set driver [driver_iterm $net]
-    if { $driver == "NULL" } {
-      return "ungated registers"
-    }
-    set inst [$driver getInst]
-    if { ![is_clock_buffer $inst] } {
-      return "behind [$inst getName]"
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
 proc report_sinks { file } {
   global sram_windows lead_limit slow fast
   sta::worst_slack_cmd max

@@ -465,22 +465,6 @@ estimate_parasitics -placement
 # Reports
 # ------------------------------------------------------------------------------
 
-# Sinks by the clock gate above them
-proc branch_name { iterm } {
-  set net [$iterm getNet]
-  while { 1 } {
-    set driver [driver_iterm $net]
-    if { $driver == "NULL" } {
-      return "ungated registers"
-    }
-    set inst [$driver getInst]
-    if { ![is_clock_buffer $inst] } {
-      return "behind [$inst getName]"
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
 proc spread_columns { times } {
   set low  [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
