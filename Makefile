@@ -205,7 +205,19 @@ $(OUT)/9_final.odb: $(OUT)/8_route.odb $(STAMPS)/eco.sha
 	$(call STAGE_RUN,9_eco_trunks) env ROUTE_IN=$(OUT)/9_eco_repaired.odb ROUTE_OUT=$(OUT)/9_eco_trunks.odb \
 	  ROUTE_REPORT=$(REPORTS)/9_eco_trunks_drc $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 \
 	  | tee $(LOGS)/9_eco_trunks.log
-	$(call STAGE_RUN,9_eco_route) $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco_route.log
+	rm -f $(OUT)/9_final.odb
+	input=$(OUT)/9_eco_trunks.odb; \
+	for pass in 1 2 3 4; do \
+	  rm -f $(OUT)/9_eco_reroute.odb; \
+	  $(call STAGE_RUN,9_eco_route_$$pass) env ECO_ROUTE_IN=$$input ECO_ROUTE_PASS=$$pass ECO_ROUTE_PASSES=4 \
+	    $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco_route_$$pass.log; \
+	  test -f $(OUT)/9_eco_reroute.odb || break; \
+	  $(call STAGE_RUN,9_eco_trunks_$$pass) env ROUTE_IN=$(OUT)/9_eco_reroute.odb ROUTE_OUT=$(OUT)/9_eco_trunks_$$pass.odb \
+	    ROUTE_REPORT=$(REPORTS)/9_eco_trunks_$${pass}_drc $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 \
+	    | tee $(LOGS)/9_eco_trunks_$$pass.log; \
+	  input=$(OUT)/9_eco_trunks_$$pass.odb; \
+	done; \
+	test -f $(OUT)/9_final.odb
 	for corner in slow_1p08V_125C_aged fast_1p32V_m40C; do \
 	  CORNER=$$corner $(OPENROAD) -no_init -exit flow/corner_timing.tcl > $(LOGS)/9_final_$$corner.log 2>&1 || exit 1; \
 	  cat $(REPORTS)/9_final_$${corner}_alone.rpt; \

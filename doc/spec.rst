@@ -559,7 +559,9 @@ channel, two to four times its pins' bounding box (run k03). The partition's
 tree is balanced on globally routed estimates, which see that detour, after
 the tree builder's own balance on straight-line estimates. The trunks are
 detail-routed first, alone on Metal4 and Metal5, and the other nets around
-them.
+them. The ECO stage keeps that order. A trunk that the signal route leaves a
+marker against, or that takes an antenna diode, loses its wire and is routed
+again in a trunk session of its own, around the signal nets as they lie.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
 ``tdl_clock_gate``. They stop the read side of a disabled path and the

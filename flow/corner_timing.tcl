@@ -6,8 +6,12 @@
 # are read back the same way: one corner's views, its scaled SPEF, the
 # constraints and propagated clocks.
 source flow/common.tcl
+source flow/eco_nets.tcl
 
 set corner $::env(CORNER)
+if { [string match fast* $corner] } {
+  use_nominal_fast_view $corner
+}
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }

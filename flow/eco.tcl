@@ -23,12 +23,21 @@ if { $step == "setup" } {
   set input  $out/9_eco_setup.odb
   set output $out/9_eco_repaired.odb
 }
+if { $corner == $fast } {
+  use_nominal_fast_view $fast
+}
 load_timing_session $input [list $corner]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(CLOCK_ROUTING_LAYERS)
 set_layer_adjustments
 
 extract_corners $out/9_eco_${step}_before $input [list $corner]
+
+# The port budgets take their reference pin when the SDC is read. Read
+# before the parasitics, it was a register 34 ps earlier than sign-off's.
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 set side [expr { $step == "setup" ? "max" : "min" }]
 proc step_report { tag } {
   global reports step side corner

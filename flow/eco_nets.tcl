@@ -29,3 +29,24 @@ proc destroy_wires { names } {
   }
   return $count
 }
+
+# Sign-off times the kit's fast cells at their nominal pin capacitance, early
+# and late alike. The capacitance ranges in the kit's fast view put 22 ps
+# more skew on the worst hold path of run o05, so the ECO's fast corner
+# reads a run-time copy of that view without them.
+proc use_nominal_fast_view { fast } {
+  global corner_libs out
+  set kit_view $::env(STD_LIB_FAST)
+  set nominal_view $out/[file rootname [file tail $kit_view]]_nominal.lib
+  set source [open $kit_view r]
+  set target [open $nominal_view w]
+  puts -nonewline $target [regsub -all -line {^\s*(rise|fall)_capacitance_range.*\n} [read $source] {}]
+  close $source
+  close $target
+  set views [dict get $corner_libs $fast]
+  set index [lsearch -exact $views $kit_view]
+  if { $index < 0 } {
+    fail "the fast corner does not read $kit_view"
+  }
+  dict set corner_libs $fast [lreplace $views $index $index $nominal_view]
+}

@@ -6,7 +6,17 @@ source flow/timing_session.tcl
 source flow/trunk_route.tcl
 source flow/eco_nets.tcl
 source flow/extract_corners.tcl
-load_timing_session $out/9_eco_trunks.odb
+
+# The Makefile runs this script up to four times. A pass that leaves a
+# marker against a held trunk, or gives a trunk a diode, writes the database
+# with those trunks' wires taken off (9_eco_reroute.odb) and ends. The trunk
+# session then routes the trunks again around the signal nets as they lie,
+# and the next pass goes on from its database.
+set route_in [expr { [info exists ::env(ECO_ROUTE_IN)] ? $::env(ECO_ROUTE_IN) : "$out/9_eco_trunks.odb" }]
+set pass     [expr { [info exists ::env(ECO_ROUTE_PASS)] ? $::env(ECO_ROUTE_PASS) : 1 }]
+set passes   [expr { [info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 4 }]
+use_nominal_fast_view $fast
+load_timing_session $route_in
 set block [ord::get_db_block]
 
 # Nets of the signal pass's remaining markers, trunks left out
@@ -29,19 +39,63 @@ proc marker_nets { report } {
   return [dict keys $names]
 }
 
-# Where the router leaves markers against a held trunk, the signal nets in
-# them lose their wires and are routed again, up to twice: a trunk cannot be
-# ripped up in the signal pass, so the router's own retries stay on the same
-# path (two shorts with delaynet_5_clk on Metal5 in run o06).
+# Held trunk nets named in the markers of a router report
+proc marker_trunks { report } {
+  set names [dict create]
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      set sources [lsort -unique $sources]
+      # A marker of one trunk alone is an outline artefact (trunk_route.tcl)
+      if { [llength $sources] < 2 } {
+        continue
+      }
+      foreach source $sources {
+        if { [string match "net:*" $source] } {
+          set net [[ord::get_db_block] findNet [string range $source 4 end]]
+          if { $net != "NULL" && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
+            dict set names [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
+# A marker between a signal net and a held trunk: the router cannot rip the
+# trunk up, and rerouting the signal nets alone twice put them back on the
+# same shorts (two shorts with delaynet_5_clk on Metal5 in run e02). The
+# trunks lose their wires, the database is written for the trunk session,
+# and this pass ends. The signal nets keep their wires, so the trunks are
+# routed round them.
+proc hand_back_trunks { trunks tag } {
+  global out pass passes
+  if { $pass >= $passes } {
+    fail "ECO route $tag: markers with held trunks $trunks remain after $passes passes"
+  }
+  puts "ECO route $tag, pass $pass: trunks routed again in a trunk session: $trunks"
+  destroy_wires $trunks
+  write_db $out/9_eco_reroute.odb
+  exit 0
+}
+
+# Markers between signal nets alone: those nets lose their wires and are
+# routed again, up to twice.
 proc route_again { tag } {
-  global reports
+  global reports pass
   for { set try 1 } { $try <= 3 } { incr try } {
-    set report $reports/9_eco_drc_${tag}_$try
+    set report $reports/9_eco_drc_${tag}_p${pass}_$try
     # The ECO's routes converged within 20 iterations where they converged
-    # at all; beyond that the router only churned on held trunks (run o06).
+    # at all; beyond that the router only churned on held trunks (run e02).
     set violations [route_signal_pass $report -droute_end_iter 24 -verbose 1]
     if { $violations == 0 } {
       return
+    }
+    set trunks [marker_trunks $report.rpt]
+    if { [llength $trunks] > 0 } {
+      hand_back_trunks $trunks $tag
     }
     set nets [marker_nets $report.rpt]
     if { [llength $nets] == 0 } {
@@ -56,16 +110,43 @@ proc route_again { tag } {
 route_again repair
 
 # Antenna rounds: diodes on the failing nets, then the nets that got a diode
-# are routed again. The trunks took their diodes in their own session, so a
-# trunk that gets one here is routed with the signal nets, and the trunk
-# report shows any segment that leaves the clock layers.
-for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
+# are routed again. A trunk that breaks the rule goes back to the trunk
+# session, so that it stays on the clock layers. The other trunks keep their
+# wires out of the repair, whose margin gave diodes to two passing trunks
+# (run e03).
+for { set round 1 } { $round <= 3 } { incr round } {
+  set violators [antenna_violators $reports/9_eco_antenna_check_p${pass}_$round.rpt]
+  if { [llength $violators] == 0 } {
+    break
+  }
+  set trunks {}
+  foreach name $violators {
+    if { [[$block findNet $name] getNonDefaultRule] != "NULL" } {
+      lappend trunks $name
+    }
+  }
+  if { [llength $trunks] > 0 } {
+    hand_back_trunks $trunks antenna_$round
+  }
+
+  set aside {}
+  foreach net [trunk_route_nets] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      $wire detach
+      lappend aside [list $net $wire]
+    }
+  }
   set pins_before [net_pins $block]
   repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
+  restore_trunk_wires $aside
   set changed {}
   foreach net [$block getNets] {
     set name [$net getName]
     if { ![dict exists $pins_before $name] || [dict get $pins_before $name] != [pin_ids $net] } {
+      if { [$net getNonDefaultRule] != "NULL" } {
+        fail "antenna round $round gave trunk $name a diode"
+      }
       lappend changed $name
     }
   }

@@ -151,6 +151,23 @@ proc restore_trunk_wires { saved } {
   }
 }
 
+# Names of the nets that break the antenna rule, from check_antennas' report
+proc antenna_violators { report } {
+  tee -file $report {check_antennas -verbose}
+  set names {}
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^Net:\s+(\S+)\s*$} $line -> name] } {
+      lappend names $name
+    }
+  }
+  close $channel
+  if { [llength $names] == 0 && [check_antennas] > 0 } {
+    fail "check_antennas counts violations that $report does not name"
+  }
+  return $names
+}
+
 # Trunk nets that carry no wire
 proc open_trunk_nets { } {
   set open {}
@@ -205,26 +222,52 @@ proc route_trunk_pass { drc_prefix args } {
     fail "trunk pass left $violations violations, see ${drc_prefix}.rpt"
   }
 
-  # Only trunks carry new wires in this session, so only they can break the
-  # antenna rule here
-  for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
+  # Diodes go on the trunks routed here. Other nets that break the rule (the
+  # ECO's signal nets, routed before their own antenna rounds) keep their
+  # wires out of the repair, so that it gives them no diode that they would
+  # not be routed to.
+  set open_names [lmap net $open {$net getName}]
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set violators [antenna_violators ${drc_prefix}_antenna_check_$round.rpt]
+    set trunk_violators {}
+    set aside {}
+    foreach name $violators {
+      set net [$block findNet $name]
+      if { $name in $open_names } {
+        lappend trunk_violators $name
+      } elseif { $net != "NULL" && [$net getWire] != "NULL" } {
+        set wire [$net getWire]
+        $wire detach
+        lappend aside [list $net $wire]
+      }
+    }
+    if { [llength $trunk_violators] == 0 } {
+      restore_trunk_wires $aside
+      break
+    }
     remove_fillers
     set before [dict create]
-    foreach net $open {
+    foreach net [$block getNets] {
       dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
     }
     repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
+    restore_trunk_wires $aside
     set again 0
-    foreach net $open {
+    foreach net [$block getNets] {
       set now [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-      if { $now != [dict get $before [$net getName]] } {
-        if { [$net getWire] != "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-        }
-        incr again
+      if { [dict exists $before [$net getName]] && $now == [dict get $before [$net getName]] } {
+        continue
       }
+      if { [$net getName] ni $open_names } {
+        fail "trunk antenna round $round gave a diode to [$net getName], which is not routed in this session"
+      }
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr again
     }
-    puts "Trunk antenna round $round: $again trunks routed again"
+    puts "Trunk antenna round $round: [llength $trunk_violators] trunks break the rule,\
+      $again routed again, [llength $aside] other nets set aside"
     detailed_route -output_drc ${drc_prefix}_antenna_$round.rpt {*}$args
     set violations [drt::detailed_route_num_drvs]
     if { $violations > 0 } {

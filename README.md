@@ -187,8 +187,9 @@ The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
 `global-route` (for the partition, the routed clock balance first),
 `route` (trunk session, then signal session), `eco` (setup session at slow,
-hold session at fast, trunk session, signal route with antenna rounds),
-`gds` and, for the partition, `views`. The
+hold session at fast, trunk session, signal route with antenna rounds, and
+a trunk session again for any trunk that a marker or a diode involves, up
+to four passes), `gds` and, for the partition, `views`. The
 top takes the partition's routed views with `PARTITION_STAGE=views`. Each
 stage is redone when the content of its sources or settings changes.
 
