@@ -296,6 +296,8 @@ signoff-steps: layouts
 own-checks: test-four-state trunks flat-timing flat-clock utilization test-checks
 	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=4 scan-sim
 	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=4 PARTITION_STAGE=views scan-sim
+	$(MAKE) --no-print-directory LEVEL=tdl_path handoff abstract-check test-abstract-check
+	$(MAKE) --no-print-directory LEVEL=moose_tdl handoff
 
 # Trunk segments of the routed trees, with the global router's dropped rules
 trunks:

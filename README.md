@@ -198,8 +198,10 @@ stage is redone when the content of its sources or settings changes.
 builds both levels to GDS, runs `signoff run --record` on each, then the own checks:
 four-state and scan shift simulation, the trunk report, flat timing and flat
 clock skew and insertion (`make flat-timing flat-clock`, on the netlists and
-parasitics of the two sign-off runs), partition utilization and the
-bad-input cases of those checks (`make test-checks`).
+parasitics of the two sign-off runs), partition utilization, the
+bad-input cases of those checks (`make test-checks`), and the hand-off
+views of both levels with the partition's abstract check and its
+bad-input cases.
 
     make handoff LEVEL=tdl_path
     make handoff LEVEL=moose_tdl
