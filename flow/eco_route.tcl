@@ -112,8 +112,8 @@ route_again repair
 # Antenna rounds: diodes on the failing nets, then the nets that got a diode
 # are routed again. A trunk that breaks the rule goes back to the trunk
 # session, so that it stays on the clock layers. The other trunks keep their
-# wires out of the repair, whose margin gave diodes to two passing trunks
-# (run e03).
+# wires and guides out of the repair, whose margin gave diodes to passing
+# trunks (run e03).
 for { set round 1 } { $round <= 3 } { incr round } {
   set violators [antenna_violators $reports/9_eco_antenna_check_p${pass}_$round.rpt]
   if { [llength $violators] == 0 } {
@@ -129,17 +129,21 @@ for { set round 1 } { $round <= 3 } { incr round } {
     hand_back_trunks $trunks antenna_$round
   }
 
+  # A trunk without its wire is judged on its guides, so both are set aside
   set aside {}
+  set trunk_guides {}
   foreach net [trunk_route_nets] {
     set wire [$net getWire]
     if { $wire != "NULL" } {
       $wire detach
       lappend aside [list $net $wire]
     }
+    lappend trunk_guides {*}[take_guides $net]
   }
   set pins_before [net_pins $block]
   repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
   restore_trunk_wires $aside
+  give_guides $trunk_guides
   set changed {}
   foreach net [$block getNets] {
     set name [$net getName]
