@@ -57,16 +57,23 @@ export KEEPOUT_LAYERS    = Metal1 Metal2 Metal3 Metal4 TopMetal1 TopMetal2
 export PIN_TABLE         = pins/moose_tdl.pins
 
 # Guides for the top's own logic: centre x and y, height (um), then members.
-# The plan puts the first combiner level over the partition boundary that it
-# joins, the output stage at the east end below the keep-out and the register
-# file by the APB pins. None is applied: with all four the band overflowed,
-# and with any of them the placement stopped (run n02).
-export GUIDES             =
+# Only the first combiner level is guided. The register file's bank and
+# commit registers feed their own partitions, so in a region they pile up at
+# its lower corners early in global placement. At the first timing-driven
+# repair the core reset then reached more than eight loads at one point, and
+# the resizer stopped (RSZ-2008). Unguided, the placer puts the register file
+# by the APB pins. The output stage region overflowed the band (run n02).
+export GUIDES             = combiner_west combiner_east
+
+# The placer counts the keep-out's 38 blocked rows (20,200 um2) as fixed area
+# inside every region, so a region sized at the plan's 50% does not hold its
+# members (GPL-0301). The guides are sized at 30%.
 export GUIDE_DENSITY      = 0.3
 export GUIDE_combiner_west = 921 1610 120 register:u_combiner.west_pair
 export GUIDE_combiner_east = 2765 1610 120 register:u_combiner.east_pair
 export GUIDE_output_stage  = 3290 1690 270 register:u_combiner.total register:u_output_scale.out_
 export GUIDE_register_file = 1700 1730 190 unit:u_apb_regs unit:u_commit
+FLOORPLAN_EXTRA            = flow/guides.py
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -148,11 +148,12 @@ Open:
   (run o05, same path and SPEF) and 33 ps on the top (run r06); the issue
   asks for 20 ps. Setup agrees within 1 ps at both levels. The cause was
   not found.
-- The top's guides (combiner levels over the partition boundaries, output
-  stage at the east end, register file by the APB pins) are not applied:
-  with all four the band overflowed by 12,182 in a trial route, and with any
-  of them the placement stopped in the resizer (RSZ-2008) or in its check
-  (run n02).
+- The top guides its first combiner level over the partition boundaries
+  (run n03: RSZ-2008 came from the register file's registers piling up at
+  a region's corners and putting more than eight core-reset pins at one
+  point). The register file is left to the placer, which puts it by the
+  APB pins, and the output stage is not guided, since its region
+  overflowed the band (run n02).
 - `make signoff` (both levels from a clean checkout, both sign-off runs and
   the own checks) has not been run in one go, and release 1.0 is not made.
   The stages of run o05 were run once each in order; the route stage's stamp
