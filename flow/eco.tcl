@@ -61,15 +61,67 @@ set block [ord::get_db_block]
 # repair_design passes over nets that case analysis holds, such as the scan
 # enable and test mode trees, but sign-off judges their slew in shift mode.
 # The holds are lifted for the electrical repair and put back after it.
+#
+# With buf_1 and buf_2 barred, repair_design took the delay cell
+# sg13g2_dlygate4sd3_1 as a fanout buffer: repaired at fast, five loads over
+# 430 um then saw 1.08 ns at slow aged (run o06). Delay cells are left to
+# hold repair. Rerouted nets and their diodes also came back slower than
+# the repair's estimate, so the margin is 25%.
 proc repair_electrical { } {
   set held [get_ports -quiet {scan_en test_mode}]
   foreach port $held {
     unset_case_analysis $port
   }
-  repair_design -slew_margin 15
+  set delay_cells [get_lib_cells */sg13g2_dlygate*]
+  set_dont_use $delay_cells
+  repair_design -slew_margin 25
+  unset_dont_use $delay_cells
   foreach port $held {
     set_case_analysis 0 $port
   }
+}
+
+# A tie cell that the placer left far from its loads drives their wire
+# alone: bank 2's byte mask saw 0.62 ns at typical against the SRAM's limit
+# of 0.476 ns, from a tie 600 um away (run o06). Each tie cell further than
+# 20 um from the centre of its loads moves there.
+proc centre_tie_cells { } {
+  set block [ord::get_db_block]
+  set reach [expr { 20 * [$block getDbUnitsPerMicron] }]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_tie* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net == "NULL" } {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if { $load != $iterm } {
+          set box [$load getBBox]
+          incr x [$box xCenter]
+          incr y [$box yCenter]
+          incr loads
+        }
+      }
+    }
+    if { $loads == 0 } {
+      continue
+    }
+    set x [expr { $x / $loads }]
+    set y [expr { $y / $loads }]
+    set box [$inst getBBox]
+    if { abs([$box xCenter] - $x) + abs([$box yCenter] - $y) > $reach } {
+      $inst setLocation [expr { $x - [$box getDX] / 2 }] [expr { $y - [$box getDY] / 2 }]
+      incr moved
+    }
+  }
+  puts "Tie cells moved to their loads: $moved"
 }
 
 if { $step == "setup" } {
@@ -86,6 +138,7 @@ if { [info exists ::env(ECO_DONT_USE)] && $::env(ECO_DONT_USE) != "" } {
   set_dont_use [get_lib_cells [lmap name $::env(ECO_DONT_USE) {string cat */ $name}]]
 }
 if { $step == "setup" } {
+  centre_tie_cells
   repair_electrical
   repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
 } else {
