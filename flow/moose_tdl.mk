@@ -57,13 +57,13 @@ export KEEPOUT_LAYERS    = Metal1 Metal2 Metal3 Metal4 TopMetal1 TopMetal2
 export PIN_TABLE         = pins/moose_tdl.pins
 
 # Guides for the top's own logic: centre x and y, height (um), then members.
-# Only the first combiner level is guided. The register file's bank and
-# commit registers feed their own partitions, so in a region they pile up at
-# its lower corners early in global placement. At the first timing-driven
-# repair the core reset then reached more than eight loads at one point, and
-# the resizer stopped (RSZ-2008). Unguided, the placer puts the register file
-# by the APB pins. The output stage region overflowed the band (run n02).
-export GUIDES             = combiner_west combiner_east
+# None is applied. The register file's registers piled up at a region's
+# corners and put more than eight core-reset pins at one point, so the
+# resizer stopped (RSZ-2008). The combiner levels alone placed, but the
+# global router needed 46 extra passes round their regions, and the detours
+# left setup at -1.63 ns after repair (run n03). The output stage region
+# overflowed the band (run n02).
+export GUIDES             =
 
 # The placer counts the keep-out's 38 blocked rows (20,200 um2) as fixed area
 # inside every region, so a region sized at the plan's 50% does not hold its

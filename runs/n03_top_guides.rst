@@ -54,7 +54,6 @@ combiner levels (west and east)        members that do not pile up      WNS +0.0
 3. Result
 =========
 
-The flow guides the first combiner level (``GUIDES`` in ``flow/moose_tdl.mk``).
 The units' centres after placement are listed below.
 
 ===========================  ======  ==============  ==============  ==============
@@ -67,9 +66,13 @@ Unit                         Cells   Guided (um)     Plan (um)       Unguided (u
 ``u_output_scale``           9,584   2,664, 1,724    3,290, 1,690    2,573, 1,718
 ===========================  ======  ==============  ==============  ==============
 
-The register file is not guided, since the placer puts it by the APB pins
-unaided. The output stage is not guided: its region overflowed the band in
-run n02, and no new cause was tested. The guided placement's worst setup
-path runs from ``tick`` through the commit load enable (+0.036 ns, against
-+0.289 ns unguided). Scan, clock tree and routing of the guided top were
-not run in this record.
+The two combiner guides were then taken through the clock tree and global
+route of the rebuilt top (on the views of run o06's partition). After the
+tree, setup was +0.111 ns. The global router needed 46 extra passes to
+clear its overflow round the two regions, and the detours left
+``u_path3/out_data[53]`` driving 0.954 pF: setup read -2.339 ns at global
+route and -1.630 ns after repair (``u_path3`` to
+``u_combiner.east_pair[1][15]``), against +0.155 ns after repair without
+guides (run r06). The run was stopped in detailed routing, and the flow
+applies no guide. The register file lies by the APB pins unguided; the
+first combiner level and the output stage are not at the plan's places.

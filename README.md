@@ -148,12 +148,12 @@ Open:
   (run o05, same path and SPEF) and 33 ps on the top (run r06); the issue
   asks for 20 ps. Setup agrees within 1 ps at both levels. The cause was
   not found.
-- The top guides its first combiner level over the partition boundaries
-  (run n03: RSZ-2008 came from the register file's registers piling up at
-  a region's corners and putting more than eight core-reset pins at one
-  point). The register file is left to the placer, which puts it by the
-  APB pins, and the output stage is not guided, since its region
-  overflowed the band (run n02).
+- The top's guides are not applied (runs n02, n03). The register file's
+  region stopped the resizer (RSZ-2008: its registers piled up at the
+  region's corners); the first combiner level's regions placed, but the
+  global router's detours round them left setup at -1.63 ns after repair;
+  the output stage's region overflowed the band. The register file lies by
+  the APB pins unguided.
 - `make signoff` (both levels from a clean checkout, both sign-off runs and
   the own checks) has not been run in one go, and release 1.0 is not made.
   The stages of run o05 were run once each in order; the route stage's stamp
