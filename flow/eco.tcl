@@ -116,7 +116,9 @@ proc centre_tie_cells { } {
     set x [expr { $x / $loads }]
     set y [expr { $y / $loads }]
     set box [$inst getBBox]
-    if { abs([$box xCenter] - $x) + abs([$box yCenter] - $y) > $reach } {
+    set centre_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set centre_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { abs($centre_x - $x) + abs($centre_y - $y) > $reach } {
       $inst setLocation [expr { $x - [$box getDX] / 2 }] [expr { $y - [$box getDY] / 2 }]
       incr moved
     }
