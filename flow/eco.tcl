@@ -147,7 +147,44 @@ if { $step == "setup" } {
   repair_timing -hold -hold_margin 0.05
   repair_electrical
 }
+
+# A buffer moved off the banks can leave a long net into it, which the
+# repair did not see: a buf_1 drove the moved place9716 over 780 um at
+# 1.18 ns (run o07). A weaker buffer that now drives a moved cell more than
+# 300 um away becomes sg13g2_buf_8.
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
 mend_bank_crossings
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set reach [expr { 300 * [$block getDbUnitsPerMicron] }]
+set raised 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] == [$inst getLocation] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" } {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if { ![$pin isOutputSignal] } {
+        continue
+      }
+      set source [$pin getInst]
+      lassign [$source getLocation] source_x source_y
+      if { [regexp {^sg13g2_buf_[124]$} [[$source getMaster] getName]]
+           && abs($source_x - $x) + abs($source_y - $y) > $reach } {
+        $source swapMaster $strong
+        incr raised
+      }
+    }
+  }
+}
+puts "Drivers raised for moved buffers: $raised"
 
 # Only new, resized and moved cells may move: every other cell is locked
 # while they are legalized.
