@@ -41,3 +41,5 @@ e02,2026-12-20,90204ed,tdl_path,eco (stopped),0.007,0.000,-0.136,not run,2 short
 f02,2026-12-20,3ab98cf,both,flat checks,0.135,0.000,0.047,not run,not run,not measured
 e03,2026-12-21,eb9f5f5,tdl_path,eco route (e02 database),-0.077,-0.457,0.073,not run,0,not measured
 n03,2026-12-21,4a1843f,moose_tdl,global route (guides),-1.630,-26.005,-0.086,0,not run,not measured
+o06,2026-12-21,eb9f5f5,tdl_path,signoff,0.023,0.000,0.050,0,0,341486
+o07,2026-12-21,568e3ea,tdl_path,signoff,0.031,0.000,0.050,0,0,342069

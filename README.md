@@ -8,31 +8,30 @@ four paths are summed per lane, scaled and sent on. The block is implemented
 on IHP SG13G2 at 117.5 MHz on the long-life (aged) grade, as four hardened
 `tdl_path` partitions under the top `moose_tdl`.
 
-![moose_tdl routed](doc/img/moose_tdl_route.png)
+![moose_tdl final layout](doc/img/moose_tdl_final.png)
 
-The top at the frozen outline after its detailed route (run r06, database
-`8_route`): the four partitions in a row along the south edge, the top's
+The top at the frozen outline after its ECO stage (run r07, database
+`9_final`): the four partitions in a row along the south edge, the top's
 logic and its routing in the 300 um band above them, and the monitor
 keep-out at the north-east corner. The routed partition is pictured in the
 specification, section 6.2. Pictures are written by `flow/image.tcl` and
 reduced with ImageMagick.
 
-**Status: not signed off.** Both levels are laid out at the frozen outline. The
-partition, rebuilt from synthesis with the flow of commit 2e61e45, passes 27
-checks of its whole `signoff run --record` (run o05), DRC, LVS, IR, routing,
-antenna, equivalence, gate-level simulation, mutants and the die-area goal
-among them, and its trunk report lists no exception; it misses recovery by
-12 ps on `rst_n` and the 0.9 ns slew limit on 7 pins of the scan-enable tree
-in shift mode. Both causes are fixed in the ECO stage of commit 90204ed,
-but its run in that state stopped on two shorts between signal nets and a
-held clock trunk (run e02), so the partition was not signed off again. The
-top is placed on the routed partition's views, routed and taken through its
-ECO stage (run r06); sign-off's timing, clock and electrical checks pass on
-it (setup +0.302 ns, hold +0.068 ns), but its whole sign-off run (DRC, LVS,
-levels and the rest) was not made. Flat over both levels, timing and clock
-skew pass (run f02: skew 0.553 ns, insertion 4.208 ns, setup +0.135 ns,
-hold +0.047 ns). Every miss stands in `signoff/pending` with its figure and
-cause.
+**Status: not signed off.** Both levels were rebuilt from synthesis in a
+clean clone at the frozen outline and signed off whole with `--record`,
+stage by stage (not by one `make signoff`). The partition's best run is o07
+(commit 568e3ea): 27 checks pass, DRC, LVS, timing (setup +0.031 ns, hold
++0.050 ns), IR, antenna, routing, equivalence and mutants among them, and
+its trunk report lists no exception; it fails on slew at 3 pins (1.184 ns
+against 0.9 ns), a buffer left with 780 um of wire when the ECO moved the
+buffer it drives off the banks. The ECO of commit adfa053 mends that, but
+its run (o08) did not finish in this session. The top (run r07) was laid
+out on the views of the earlier partition of run o06 and fails setup by
+0.781 ns (a hold delay cell put on the `tick` input at the fast corner
+without sight of setup at slow), routing and LVS (shorts between signal
+nets and held clock trunks, which the flow had counted as artefacts of the
+trunks' outline copies) and levels. Every listed miss and its cause are in
+`signoff/pending` and the run records.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
 under `rtl/`. The layout uses the outline that the frozen RTL's measured
@@ -43,26 +42,26 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures. The partition's figures come from run o05 (flow of commit 2e61e45),
-the top's from run r06 (flow of commits 2e61e45 and 90204ed), the
-flat figures from run f02. Every run is listed in
-`runs/runs.csv`, and each record named in
-the last column is in `runs/`.
+figures. The partition's figures come from run o07 (commit 568e3ea), the
+top's from run r07 (commit 568e3ea, signed off at dda4e19) and the flat
+figures from run f03 (the o06 partition under the r07 top). Every run is
+listed in `runs/runs.csv`, and each record named in the last column is in
+`runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path: setup passes; recovery -0.012 ns on 6 of 320 `rst_n` endpoints (missed); moose_tdl +0.302 ns (sign-off's timing checks only, on the o05 partition's views) | o05, r06 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.074 ns; moose_tdl +0.068 ns (sign-off's timing checks only) | o05, r06 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o05 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o05 |
-| Partition utilization | 52% (50% to 54%) | 50.6% of the core less macros and halos (337,301 um2 of cells; `scripts/utilization.py` on the o05 database) | o05 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2 (passes); top floorplan 6,793,298 um2, not signed off | o05, r06 |
-| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.553 ns at slow and 0.338 ns at fast over 7,296 sinks, insertion 4.208 ns (passes, on the o05 partition and the r06 top) | f02 |
-| Flat timing across the hierarchy | no negative slack | setup +0.135 ns, hold +0.047 ns, func and shift (passes, on the o05 partition and the r06 top) | f02 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 374 trunk nets, no exception; moose_tdl: not measured on a finished layout | o05, r06 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: 7 scan-enable pins over 0.9 ns in shift mode (missed); clock slew, fanout, capacitance and port buffers pass; moose_tdl: every electrical item passes, port buffers included | o05, r06 |
-| Static IR drop | 1.25% per level | tdl_path passes | o05 |
-| DRC, LVS, antennas | no violation | tdl_path clean | o05 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.031 ns (passes); moose_tdl -0.781 ns, `tick` to `u_commit` (missed) | o07, r07 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.050 ns; moose_tdl passes | o07, r07 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o07 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o07 |
+| Partition utilization | 52% (50% to 54%) | 51.3% of the core less macros and halos (342,069 um2 of cells; `scripts/utilization.py`) | o07 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | o07, r07 |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.528 ns at slow and 0.280 ns at fast over 7,296 sinks, insertion 4.315 ns (passes) | f03 |
+| Flat timing across the hierarchy | no negative slack | setup -0.857 ns in func (the top's `tick` miss), +4.491 ns in shift; hold +0.029 ns (`u_combiner.total`) | f03 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 383 trunk nets, no exception; moose_tdl: 132 trunk nets, no exception | o07, r07 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: 3 pins over 0.9 ns at slow (missed); moose_tdl: every item passes, port buffers included | o07, r07 |
+| Static IR drop | 1.25% per level | tdl_path 0.084%; moose_tdl passes | o07, r07 |
+| DRC, LVS, antennas | no violation | tdl_path clean; moose_tdl: routing check 20 markers and LVS 4 shorts (missed), DRC DRC_TOP | o07, r07 |
 
 ## Closed and open
 
@@ -96,16 +95,21 @@ Closed:
   to 0.358 ns.
 - Trunks are detail-routed first, alone on Metal4 and Metal5, in a session of
   their own (`flow/route_trunks.tcl`), and the other nets around them with
-  the trunks held. The partition's trunk report lists no exception over 374
-  trunk nets (run o05), the net whose rule the global router dropped
-  included.
+  the trunks held. The trunk reports list no exception over 383 partition
+  trunk nets (run o07) and 132 top trunk nets (run r07).
 - The ECO stage repairs with one corner loaded in each of two sessions
   (setup and slew at slow, hold at fast), reads parasitics extracted from the
   written database as sign-off extracts them, lifts the case analysis of
   `scan_en` and `test_mode` for its electrical repair, and routes only the
-  nets that it touched; no DRT-1010 since. In run o05 its one-corner timing
-  gave sign-off's setup figure to the picosecond (-0.012 ns); at fast it read
-  +0.051 ns against sign-off's +0.074 ns on the same path and the same SPEF.
+  nets that it touched; no DRT-1010 since. Its fast corner reads the cell
+  view without its pin-capacitance ranges and the SDC after the parasitics,
+  as sign-off times them (run e03): on run o06 its one-corner figures were
+  setup +0.023 ns and hold +0.050 ns against sign-off's +0.0228 and
+  +0.0503 ns. A marker against a held trunk, or a diode on a trunk, sends
+  the trunk back to a trunk session of its own (run e03 cleared e02's two
+  shorts so), and passing trunks stay out of the antenna repair.
+  Delay cells are barred from its electrical repair, which works to a 25%
+  margin, and tie cells far from their loads move to them (run o07).
 - The partition LEF opens its Metal4 obstruction beside the clock pin, where
   the top's double-width trunk lands (the top's trial route had 8 unrepairable
   spacing errors there).
@@ -124,30 +128,28 @@ Closed:
   check, each seen to fail on a bad input.
 
 Open:
-- The partition's sign-off (run o05) misses recovery by 12 ps on `rst_n` and
-  the slew limit on 7 scan-enable pins in shift mode; the ECO of commit
-  90204ed removes both causes, but its run in this state stopped on two
-  Metal5 shorts between signal nets and the held trunk `delaynet_5_clk`
-  along bank 3's north edge, which rerouting the signal nets twice did not
-  clear (run e02). Rerouting the trunk with them needs a trunk session
-  inside the ECO's route.
-- The top is laid out at the frozen outline through its ECO stage (run
-  r06), on the views of the o05 partition, which does not pass. Only
-  sign-off's slack, clocks and electrical checks were run on it (all
-  pass), and the flat checks pass on that pair of layouts (run f02); its
-  DRC, LVS, trunk report and levels check are not measured. Its route leaves one marker at `u_path2`'s clock pin that the flow
-  counts as an artefact of the held trunk's outline; only the top's DRC can
-  clear it. Two top trunks were routed with the signal nets in the ECO's
-  antenna round.
-- A marker whose only source is a held trunk is counted apart from the
-  router's violations (`outline_artefacts` in `flow/trunk_route.tcl`); the
-  outline copies that let the trunks be held (a trunk read back into a new
-  router session takes the layer's default width) are the weak point of the
-  two-session route.
-- The ECO's hold at fast reads below sign-off's: 23 ps on the partition
-  (run o05, same path and SPEF) and 33 ps on the top (run r06); the issue
-  asks for 20 ps. Setup agrees within 1 ps at both levels. The cause was
-  not found.
+- The partition does not pass: its best run (o07) fails on slew at
+  `place9716/A` (1.184 ns) and `place9717/X` (1.176 ns) at slow aged. The
+  ECO's bank-crossing step moved `place9716` off the banks after the repair,
+  so the `buf_1` driving it was left with 780 um of wire. Commit adfa053
+  raises such drivers to `buf_8`; its run (o08) was started but did not
+  finish in this session, its route churning on 17 markers.
+- The top (run r07) was laid out on the views of the o06 partition, not on
+  a passing partition, so `levels` fails. Its setup fails by 0.781 ns:
+  the ECO's hold session sees the fast corner alone and put a delay cell
+  (0.82 ns at slow) on `tick` after the setup session had run. Hold repair
+  must be bounded by setup at slow, for example by a further setup session
+  or by hold repair with both corners loaded once the reference pins are
+  read as sign-off reads them.
+- The top's routing check finds 20 markers and LVS 4 shorts (run r07),
+  between signal nets and held trunks in the band above partitions 2 and 3.
+  The router had reported 17 markers there that named one held trunk alone,
+  and `outline_artefacts` in `flow/trunk_route.tcl` counted them apart as
+  artefacts of the trunks' outline copies. They were real: a held trunk is
+  read back into the signal session as an outline copy (the router takes a
+  routed wire at the layer's default width), which is not the wire that is
+  put back after the pass. Such markers must count, and the held trunks
+  need a faithful copy. The partition's routes had no such marker.
 - The top's guides are not applied (runs n02, n03). The register file's
   region stopped the resizer (RSZ-2008: its registers piled up at the
   region's corners); the first combiner level's regions placed, but the
@@ -156,17 +158,18 @@ Open:
   the APB pins unguided.
 - `make signoff` (both levels from a clean checkout, both sign-off runs and
   the own checks) has not been run in one go, and release 1.0 is not made.
-  The stages of run o05 were run once each in order; the route stage's stamp
-  was updated by hand after a change that only counts outline markers, of
-  which that route had none.
+  The stages of runs o06, o07 and r07 were run in order in clean clones; the
+  partition's route stage was restarted once with a changed trunk session,
+  and o07's ECO ran in a copy of o06's build folder up to `8_route`.
 - The kit has no SRAM view at -40 C: its `fast_1p32V_m55C` view stands in
   for the corner `fast_1p32V_m40C` at both levels.
 - Mutant survivors that are argued equivalent in the design review:
   `apply_pending` never reset in `tdl_path`, `cfg_apply` stuck at 1 in a
   profile load, and `u_commit.load` inverted for the ramp field (equivalent
   in functional mode only).
-- The hand-off views of the partition were last checked (run a01) on the o04
-  layout; the top's hand-off views were not built.
+- The hand-off views and the abstract check now run in `make signoff`, but
+  were not built in this session: the partition's views were last checked
+  (run a01) on the o04 layout, and the top's were not built.
 
 ## Building and testing
 
@@ -181,8 +184,8 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 14 minutes in a clean clone with an empty HOME (commit b3d0f95), while
-a layout run shared the machine.
+took 16 minutes in a clean clone with an empty HOME (commit b547c26), while
+layout and sign-off runs shared the machine.
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
