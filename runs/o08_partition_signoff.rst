@@ -24,4 +24,16 @@ corner a session, the final database read setup +0.031 ns and hold
 2. Sign-off
 ===========
 
-SIGNOFF_RESULT
+27 checks pass, DRC (0 markers in 1,211 s), LVS, routing, antenna, IR,
+slack (setup +0.0315 ns, hold +0.0509 ns), clocks, equivalence, gate-level
+simulation and mutants among them, on 342,120 um2 of cells at 64.1 mW. One
+check fails, by 5 ps at one pin::
+
+    fail slew/func/slow_1p08V_125C_aged: 1 pins over;
+         worst u_bank2.u_macro/B_ADDR[4] 0.6005 ns (at most 0.5952)
+
+The limit is the SRAM's own pin limit at slow aged. The B_ADDR nets of
+bank 2 were among the ECO's slew violators before its repair (up to
+0.66 ns); the repair works on the parasitics of the route before it, at a
+25% margin, and this net came back at 0.6005 ns once routed again. The
+verdict is SIGNOFF FAIL, and the miss is listed in ``signoff/pending``.

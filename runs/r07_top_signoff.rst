@@ -31,9 +31,10 @@ exception.
 2. Sign-off
 ===========
 
-The checks that pass include electrical (every port buffered), clocks,
-IR, equivalence, gate-level simulation, antenna and the die-area goal. The
-misses are listed below.
+24 checks pass, electrical (every port buffered), clocks, IR,
+equivalence, gate-level simulation, antenna and the die-area goal among
+them (hold +0.051 ns, 290,576 um2 of cells, 283 mW). The misses are listed
+below; the verdict is SIGNOFF FAIL, with slack and levels open.
 
 =========  ==================================================================
 Check      Miss and cause
@@ -51,6 +52,8 @@ routing    20 markers: shorts between held trunks and signal nets
            artefacts of the trunks' outline copies: the signal nets were
            routed against the outline, and the trunk wire put back after the
            pass overlaps them.
+drc        10 markers (M4.b, M4.e, M5.b, M5.e spacing) at the same two
+           places, (2,100.2, 1,565.5) and (3,079.0, 1,623.5) um
 lvs        4 shorts, the same places
 levels     the partition's run in this build (o06) fails
 =========  ==================================================================

@@ -43,3 +43,6 @@ e03,2026-12-21,eb9f5f5,tdl_path,eco route (e02 database),-0.077,-0.457,0.073,not
 n03,2026-12-21,4a1843f,moose_tdl,global route (guides),-1.630,-26.005,-0.086,0,not run,not measured
 o06,2026-12-21,eb9f5f5,tdl_path,signoff,0.023,0.000,0.050,0,0,341486
 o07,2026-12-21,568e3ea,tdl_path,signoff,0.031,0.000,0.050,0,0,342069
+r07,2026-12-21,568e3ea,moose_tdl,signoff,-0.781,-35.558,0.051,0,10,290576
+f03,2026-12-21,dda4e19,both,flat checks,-0.857,-45.000,0.029,not run,not run,not measured
+o08,2026-12-21,adfa053,tdl_path,signoff,0.031,0.000,0.051,0,0,342120

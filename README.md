@@ -17,21 +17,20 @@ keep-out at the north-east corner. The routed partition is pictured in the
 specification, section 6.2. Pictures are written by `flow/image.tcl` and
 reduced with ImageMagick.
 
-**Status: not signed off.** Both levels were rebuilt from synthesis in a
-clean clone at the frozen outline and signed off whole with `--record`,
-stage by stage (not by one `make signoff`). The partition's best run is o07
-(commit 568e3ea): 27 checks pass, DRC, LVS, timing (setup +0.031 ns, hold
-+0.050 ns), IR, antenna, routing, equivalence and mutants among them, and
-its trunk report lists no exception; it fails on slew at 3 pins (1.184 ns
-against 0.9 ns), a buffer left with 780 um of wire when the ECO moved the
-buffer it drives off the banks. The ECO of commit adfa053 mends that, but
-its run (o08) did not finish in this session. The top (run r07) was laid
-out on the views of the earlier partition of run o06 and fails setup by
-0.781 ns (a hold delay cell put on the `tick` input at the fast corner
-without sight of setup at slow), routing and LVS (shorts between signal
-nets and held clock trunks, which the flow had counted as artefacts of the
-trunks' outline copies) and levels. Every listed miss and its cause are in
-`signoff/pending` and the run records.
+**Status: not signed off.** Both levels were rebuilt from synthesis in
+clean clones at the frozen outline and signed off whole with `--record`,
+stage by stage (not by one `make signoff`). The partition's best run is o08
+(commit adfa053): every check but one passes, DRC, LVS, timing (setup
++0.031 ns, hold +0.051 ns), IR, antenna, routing, equivalence and mutants
+among them, and its trunk report lists no exception; it misses the SRAM's
+own slew limit at one pin by 5 ps (`u_bank2.u_macro/B_ADDR[4]`, 0.6005 ns
+against 0.5952 ns at slow aged). The top (run r07) was laid out on the
+views of the earlier partition of run o06 and fails setup by 0.781 ns (a
+hold delay cell put on the `tick` input at the fast corner without sight of
+setup at slow), routing, DRC and LVS (shorts and spacing between signal
+nets and held clock trunks at two places in the band, which the flow had
+counted as artefacts of the trunks' outline copies) and levels. Every
+listed miss and its cause are in `signoff/pending` and the run records.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
 under `rtl/`. The layout uses the outline that the frozen RTL's measured
@@ -42,7 +41,7 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures. The partition's figures come from run o07 (commit 568e3ea), the
+figures. The partition's figures come from run o08 (commit adfa053), the
 top's from run r07 (commit 568e3ea, signed off at dda4e19) and the flat
 figures from run f03 (the o06 partition under the r07 top). Every run is
 listed in `runs/runs.csv`, and each record named in the last column is in
@@ -50,18 +49,18 @@ listed in `runs/runs.csv`, and each record named in the last column is in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.031 ns (passes); moose_tdl -0.781 ns, `tick` to `u_commit` (missed) | o07, r07 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.050 ns; moose_tdl passes | o07, r07 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o07 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o07 |
-| Partition utilization | 52% (50% to 54%) | 51.3% of the core less macros and halos (342,069 um2 of cells; `scripts/utilization.py`) | o07 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | o07, r07 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.031 ns (passes); moose_tdl -0.781 ns, `tick` to `u_commit` (missed) | o08, r07 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.051 ns; moose_tdl +0.051 ns | o08, r07 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o08 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o08 |
+| Partition utilization | 52% (50% to 54%) | 51.3% of the core less macros and halos (`scripts/utilization.py`) | o08 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | o08, r07 |
 | Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.528 ns at slow and 0.280 ns at fast over 7,296 sinks, insertion 4.315 ns (passes) | f03 |
 | Flat timing across the hierarchy | no negative slack | setup -0.857 ns in func (the top's `tick` miss), +4.491 ns in shift; hold +0.029 ns (`u_combiner.total`) | f03 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 383 trunk nets, no exception; moose_tdl: 132 trunk nets, no exception | o07, r07 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: 3 pins over 0.9 ns at slow (missed); moose_tdl: every item passes, port buffers included | o07, r07 |
-| Static IR drop | 1.25% per level | tdl_path 0.084%; moose_tdl passes | o07, r07 |
-| DRC, LVS, antennas | no violation | tdl_path clean; moose_tdl: routing check 20 markers and LVS 4 shorts (missed), DRC DRC_TOP | o07, r07 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 383 trunk nets, no exception; moose_tdl: 132 trunk nets, no exception | o08, r07 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: `u_bank2.u_macro/B_ADDR[4]` 0.6005 ns against the SRAM's 0.5952 ns at slow (missed), every other item passes; moose_tdl: every item passes, port buffers included | o08, r07 |
+| Static IR drop | 1.25% per level | both levels pass | o08, r07 |
+| DRC, LVS, antennas | no violation | tdl_path clean; moose_tdl: antennas pass, DRC 10 markers (Metal4 and Metal5 spacing), routing check 20 markers and LVS 4 shorts, all at two places in the band (missed) | o08, r07 |
 
 ## Closed and open
 
@@ -96,7 +95,7 @@ Closed:
 - Trunks are detail-routed first, alone on Metal4 and Metal5, in a session of
   their own (`flow/route_trunks.tcl`), and the other nets around them with
   the trunks held. The trunk reports list no exception over 383 partition
-  trunk nets (run o07) and 132 top trunk nets (run r07).
+  trunk nets (run o08) and 132 top trunk nets (run r07).
 - The ECO stage repairs with one corner loaded in each of two sessions
   (setup and slew at slow, hold at fast), reads parasitics extracted from the
   written database as sign-off extracts them, lifts the case analysis of
@@ -128,12 +127,11 @@ Closed:
   check, each seen to fail on a bad input.
 
 Open:
-- The partition does not pass: its best run (o07) fails on slew at
-  `place9716/A` (1.184 ns) and `place9717/X` (1.176 ns) at slow aged. The
-  ECO's bank-crossing step moved `place9716` off the banks after the repair,
-  so the `buf_1` driving it was left with 780 um of wire. Commit adfa053
-  raises such drivers to `buf_8`; its run (o08) was started but did not
-  finish in this session, its route churning on 17 markers.
+- The partition does not pass: its best run (o08) misses the SRAM's slew
+  limit at `u_bank2.u_macro/B_ADDR[4]` by 5 ps (0.6005 ns against
+  0.5952 ns at slow aged); the ECO's repair, at a 25% margin, did not see
+  the net as routed again. Run o07 had 3 pins over 0.9 ns behind a buffer
+  moved off the banks, which commit adfa053 mended.
 - The top (run r07) was laid out on the views of the o06 partition, not on
   a passing partition, so `levels` fails. Its setup fails by 0.781 ns:
   the ECO's hold session sees the fast corner alone and put a delay cell
@@ -158,9 +156,10 @@ Open:
   the APB pins unguided.
 - `make signoff` (both levels from a clean checkout, both sign-off runs and
   the own checks) has not been run in one go, and release 1.0 is not made.
-  The stages of runs o06, o07 and r07 were run in order in clean clones; the
-  partition's route stage was restarted once with a changed trunk session,
-  and o07's ECO ran in a copy of o06's build folder up to `8_route`.
+  The stages of runs o06, o07, o08 and r07 were run in order in clean
+  clones; the partition's route stage was restarted once with a changed
+  trunk session, and the ECOs of o07 and o08 ran in copies of o06's build
+  folder up to `8_route`.
 - The kit has no SRAM view at -40 C: its `fast_1p32V_m55C` view stands in
   for the corner `fast_1p32V_m40C` at both levels.
 - Mutant survivors that are argued equivalent in the design review:
