@@ -2,36 +2,43 @@
 # eco.tcl : timing repair on the routed level, touched nets unrouted
 # ==============================================================================
 #
-# Two sessions, each with one corner loaded as sign-off has it: ECO_STEP
-# setup repairs the electrical limits and setup at the slow corner on
-# 8_route.odb, ECO_STEP hold repairs hold at the fast corner and then the
-# electrical limits again. Each reads parasitics extracted from the written
-# database as sign-off extracts them. The nets that either step touched lose
-# their wires at the end of the hold step.
+# Two sessions. ECO_STEP setup loads the slow corner alone, as sign-off times
+# it, and repairs the electrical limits and setup on 8_route.odb. ECO_STEP
+# hold repairs hold and then the electrical limits again with both corners
+# loaded, so that no hold buffer breaks setup at slow: with the fast corner
+# alone, the hold session put a delay cell of 0.82 ns at slow on the top's
+# tick input to mend 23 ps of hold margin, and setup fell to -0.781 ns (run
+# r07). Each session reads parasitics extracted from the written database as
+# sign-off extracts them. The nets that either step touched lose their wires
+# at the end of the hold step.
 
 source flow/timing_session.tcl
 source flow/extract_corners.tcl
 source flow/eco_nets.tcl
 
+# Slew margin of the electrical repair, in percent of each limit
+set slew_margin 25
+
 set step $::env(ECO_STEP)
 if { $step == "setup" } {
-  set corner $slow
+  set corners [list $slow]
   set input  $out/8_route.odb
   set output $out/9_eco_setup.odb
 } else {
-  set corner $fast
+  set corners [list $fast $slow]
   set input  $out/9_eco_setup.odb
   set output $out/9_eco_repaired.odb
 }
-if { $corner == $fast } {
+if { $fast in $corners } {
   use_nominal_fast_view $fast
 }
-load_timing_session $input [list $corner]
+use_margined_macro_views $corners $slew_margin
+load_timing_session $input $corners
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(CLOCK_ROUTING_LAYERS)
 set_layer_adjustments
 
-extract_corners $out/9_eco_${step}_before $input [list $corner]
+extract_corners $out/9_eco_${step}_before $input $corners
 
 # The port budgets take their reference pin when the SDC is read. Read
 # before the parasitics, it was a register 34 ps earlier than sign-off's.
@@ -40,9 +47,9 @@ set_propagated_clock [all_clocks]
 
 set side [expr { $step == "setup" ? "max" : "min" }]
 proc step_report { tag } {
-  global reports step side corner
+  global reports step side corners
   set channel [open $reports/9_eco_${step}_${tag}_summary.rpt w]
-  puts $channel [format "%-22s %-4s WNS %8.3f  TNS %10.3f" $corner $side \
+  puts $channel [format "%-22s %-4s WNS %8.3f  TNS %10.3f" [join $corners +] $side \
     [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
   close $channel
   report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 3 \
@@ -68,13 +75,14 @@ set block [ord::get_db_block]
 # hold repair. Rerouted nets and their diodes also came back slower than
 # the repair's estimate, so the margin is 25%.
 proc repair_electrical { } {
+  global slew_margin
   set held [get_ports -quiet {scan_en test_mode}]
   foreach port $held {
     unset_case_analysis $port
   }
   set delay_cells [get_lib_cells */sg13g2_dlygate*]
   set_dont_use $delay_cells
-  repair_design -slew_margin 25
+  repair_design -slew_margin $slew_margin
   unset_dont_use $delay_cells
   foreach port $held {
     set_case_analysis 0 $port
@@ -144,7 +152,10 @@ if { $step == "setup" } {
   repair_electrical
   repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
 } else {
-  repair_timing -hold -hold_margin 0.05
+  # With both corners loaded, the SDC takes one reference pin for the port
+  # budgets at both, up to 86 ps from the one sign-off takes at slow alone
+  # (run o05); the setup margin covers it.
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
   repair_electrical
 }
 

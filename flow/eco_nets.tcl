@@ -50,3 +50,38 @@ proc use_nominal_fast_view { fast } {
   }
   dict set corner_libs $fast [lreplace $views $index $index $nominal_view]
 }
+
+# repair_design keeps its slew margin to the standard cells' limits but not
+# to a macro pin's own limit in its view: it sized the driver of bank 2's
+# B_ADDR[4] to 0.5952 ns, the SRAM's limit at slow aged, and the net came
+# back at 0.6005 ns once routed again (run o08). The repair sessions read
+# run-time copies of the macro views whose pin limits carry the margin.
+proc use_margined_macro_views { corners margin } {
+  global corner_libs out
+  set scale [expr { 1.0 - $margin / 100.0 }]
+  foreach corner $corners {
+    set views {}
+    foreach view [dict get $corner_libs $corner] {
+      if { [string match sg13g2_stdcell* [file tail $view]] } {
+        lappend views $view
+        continue
+      }
+      set margined $out/[file rootname [file tail $view]]_margined.lib
+      set source [open $view r]
+      set target [open $margined w]
+      set scaled 0
+      foreach line [split [read $source] "\n"] {
+        if { [regexp {^(\s*max_transition\s*:\s*"?)([0-9.eE+-]+)("?\s*;.*)$} $line -> head value tail] } {
+          set line $head[format %.4f [expr { $value * $scale }]]$tail
+          incr scaled
+        }
+        puts $target $line
+      }
+      close $source
+      close $target
+      puts "Macro view [file tail $view]: $scaled pin limits at [expr { 100 - $margin }]%"
+      lappend views $margined
+    }
+    dict set corner_libs $corner $views
+  }
+}

@@ -45,12 +45,7 @@ proc marker_trunks { report } {
   set channel [open $report r]
   foreach line [split [read $channel] "\n"] {
     if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
-      set sources [lsort -unique $sources]
-      # A marker of one trunk alone is an outline artefact (trunk_route.tcl)
-      if { [llength $sources] < 2 } {
-        continue
-      }
-      foreach source $sources {
+      foreach source [lsort -unique $sources] {
         if { [string match "net:*" $source] } {
           set net [[ord::get_db_block] findNet [string range $source 4 end]]
           if { $net != "NULL" && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
