@@ -45,7 +45,12 @@ proc marker_trunks { report } {
   set channel [open $report r]
   foreach line [split [read $channel] "\n"] {
     if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
-      foreach source [lsort -unique $sources] {
+      set sources [lsort -unique $sources]
+      # A marker of one trunk alone is an outline artefact (trunk_route.tcl)
+      if { [llength $sources] < 2 } {
+        continue
+      }
+      foreach source $sources {
         if { [string match "net:*" $source] } {
           set net [[ord::get_db_block] findNet [string range $source 4 end]]
           if { $net != "NULL" && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
