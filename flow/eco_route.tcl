@@ -43,11 +43,17 @@ proc marker_nets { report } {
 proc marker_trunks { report } {
   set names [dict create]
   set channel [open $report r]
+  set type ""
+  set sources {}
   foreach line [split [read $channel] "\n"] {
+    regexp {^\s*violation type:\s*(\S+)} $line -> type
     if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
       set sources [lsort -unique $sources]
-      # A marker of one trunk alone is an outline artefact (trunk_route.tcl)
-      if { [llength $sources] < 2 } {
+    }
+    if { [regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer] } {
+      # A marker of one trunk alone on Metal4 or Metal5 is an outline
+      # artefact (trunk_route.tcl), unless the router left it unfinished
+      if { [llength $sources] < 2 && $type != "Recheck" && $layer in {Metal4 Metal5} } {
         continue
       }
       foreach source $sources {

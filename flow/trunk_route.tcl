@@ -321,8 +321,13 @@ proc route_signal_pass { drc_prefix args } {
 # leave a step that the router reports as a spacing error of the trunk with
 # itself (one at the top's clock pin of u_path2). The trunk's own wire, put
 # back after the pass, has no such step, and the router cannot touch a held
-# trunk, so a marker whose only source is one held trunk net is counted
-# apart here. Every other marker stands, and sign-off's DRC judges the layout.
+# trunk, so such a marker, whose only source is one held trunk net, is
+# counted apart here if it lies on Metal4 or Metal5, where the patches are.
+# A Recheck marker is not: it is a region that the router left unfinished
+# when its iterations ran out. Fourteen of them on held trunks and one
+# Metal2 marker, all counted apart in run r07, were where the top's layout
+# had four shorts. Every other marker stands, and sign-off's DRC judges the
+# layout.
 proc outline_artefacts { report held } {
   set names [dict create]
   foreach net $held {
@@ -333,13 +338,18 @@ proc outline_artefacts { report held } {
   }
   set channel [open $report r]
   set count 0
+  set type ""
+  set sources {}
   foreach line [split [read $channel] "\n"] {
+    regexp {^\s*violation type:\s*(\S+)} $line -> type
     if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
       set sources [lsort -unique $sources]
-      if { [llength $sources] == 1 && [dict exists $names [lindex $sources 0]] } {
-        incr count
-        puts "Outline marker on held trunk [lindex $sources 0]"
-      }
+    }
+    if { [regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer]
+         && $type != "Recheck" && $layer in {Metal4 Metal5}
+         && [llength $sources] == 1 && [dict exists $names [lindex $sources 0]] } {
+      incr count
+      puts "Outline marker on held trunk [lindex $sources 0] on $layer"
     }
   }
   close $channel
