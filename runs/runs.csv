@@ -46,3 +46,5 @@ o07,2026-12-21,568e3ea,tdl_path,signoff,0.031,0.000,0.050,0,0,342069
 r07,2026-12-21,568e3ea,moose_tdl,signoff,-0.781,-35.558,0.051,0,10,290576
 f03,2026-12-21,dda4e19,both,flat checks,-0.857,-45.000,0.029,not run,not run,not measured
 o08,2026-12-21,adfa053,tdl_path,signoff,0.031,0.000,0.051,0,0,342120
+o09,2026-12-21,ca82215,tdl_path,signoff,0.031,0.000,0.051,0,0,342424
+r08,2026-12-21,88fd5f8,moose_tdl,route,not run,not run,not run,not run,not run,not run

@@ -17,20 +17,22 @@ keep-out at the north-east corner. The routed partition is pictured in the
 specification, section 6.2. Pictures are written by `flow/image.tcl` and
 reduced with ImageMagick.
 
-**Status: not signed off.** Both levels were rebuilt from synthesis in
-clean clones at the frozen outline and signed off whole with `--record`,
-stage by stage (not by one `make signoff`). The partition's best run is o08
-(commit adfa053): every check but one passes, DRC, LVS, timing (setup
-+0.031 ns, hold +0.051 ns), IR, antenna, routing, equivalence and mutants
-among them, and its trunk report lists no exception; it misses the SRAM's
-own slew limit at one pin by 5 ps (`u_bank2.u_macro/B_ADDR[4]`, 0.6005 ns
-against 0.5952 ns at slow aged). The top (run r07) was laid out on the
-views of the earlier partition of run o06 and fails setup by 0.781 ns (a
-hold delay cell put on the `tick` input at the fast corner without sight of
-setup at slow), routing, DRC and LVS (shorts and spacing between signal
-nets and held clock trunks at two places in the band, which the flow had
-counted as artefacts of the trunks' outline copies) and levels. Every
-listed miss and its cause are in `signoff/pending` and the run records.
+**Status: not signed off.** The partition passes: run o09 (ECO of commit
+88fd5f8 on the routed partition of run o06, signed off at commit ca82215
+with `--record`) gives SIGNOFF PASS, with DRC, LVS, timing (setup
++0.031 ns, hold +0.051 ns), electrical limits, IR, antenna, routing,
+equivalence and mutants among its checks; its trunk report lists no
+exception and its utilization is 51.4%. The top is not signed off: its last
+whole run (r07) was laid out on the views of the earlier partition of run
+o06 and fails setup by 0.781 ns (a hold delay cell on `tick`), routing, DRC
+and LVS (shorts between signal nets and held clock trunks at two places)
+and levels. The causes of its setup and routing misses are mended in the
+ECO and route scripts (commits 4fa94ba and 88fd5f8), but the top was not
+laid out again: its route (run r08, on the partition views of o08, whose
+LEF is that of o06 and o09) was stopped in the signal pass, still at 12 to
+181 markers after 42 iterations, when this session's time ran short. `make signoff` has not been
+run in one go, and release 1.0 is not made. Every listed miss and its cause
+are in `signoff/pending` and the run records.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
 under `rtl/`. The layout uses the outline that the frozen RTL's measured
@@ -41,30 +43,34 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures. The partition's figures come from run o08 (commit adfa053), the
-top's from run r07 (commit 568e3ea, signed off at dda4e19) and the flat
-figures from run f03 (the o06 partition under the r07 top). Every run is
+figures. The partition's figures come from run o09 (commit 88fd5f8, signed
+off at ca82215), the top's from run r07 (commit 568e3ea, signed off at
+dda4e19) and the flat figures from run f03 (the o06 partition under the r07
+top; not repeated on o09). Every run is
 listed in `runs/runs.csv`, and each record named in the last column is in
 `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.031 ns (passes); moose_tdl -0.781 ns, `tick` to `u_commit` (missed) | o08, r07 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.051 ns; moose_tdl +0.051 ns | o08, r07 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o08 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o08 |
-| Partition utilization | 52% (50% to 54%) | 51.3% of the core less macros and halos (`scripts/utilization.py`) | o08 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | o08, r07 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.031 ns (passes); moose_tdl -0.781 ns, `tick` to `u_commit` (missed) | o09, r07 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.051 ns; moose_tdl +0.051 ns | o09, r07 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o09 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o09 |
+| Partition utilization | 52% (50% to 54%) | 51.4% of the core less macros and halos (`scripts/utilization.py`) | o09 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | o09, r07 |
 | Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.528 ns at slow and 0.280 ns at fast over 7,296 sinks, insertion 4.315 ns (passes) | f03 |
 | Flat timing across the hierarchy | no negative slack | setup -0.857 ns in func (the top's `tick` miss), +4.491 ns in shift; hold +0.029 ns (`u_combiner.total`) | f03 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 383 trunk nets, no exception; moose_tdl: 132 trunk nets, no exception | o08, r07 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: `u_bank2.u_macro/B_ADDR[4]` 0.6005 ns against the SRAM's 0.5952 ns at slow (missed), every other item passes; moose_tdl: every item passes, port buffers included | o08, r07 |
-| Static IR drop | 1.25% per level | both levels pass | o08, r07 |
-| DRC, LVS, antennas | no violation | tdl_path clean; moose_tdl: antennas pass, DRC 10 markers (Metal4 and Metal5 spacing), routing check 20 markers and LVS 4 shorts, all at two places in the band (missed) | o08, r07 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 383 trunk nets, no exception; moose_tdl: 132 trunk nets, no exception | o09, r07 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: every item passes, the worst SRAM input 0.248 ns at slow (was 0.6005 ns against the SRAM's 0.5952 ns in o08); moose_tdl: every item passes, port buffers included | o09, r07 |
+| Static IR drop | 1.25% per level | both levels pass | o09, r07 |
+| DRC, LVS, antennas | no violation | tdl_path clean (DRC 0 markers, LVS and routing pass); moose_tdl: antennas pass, DRC 10 markers (Metal4 and Metal5 spacing), routing check 20 markers and LVS 4 shorts, all at two places in the band (missed) | o09, r07 |
 
 ## Closed and open
 
 Closed:
+- The partition `tdl_path` at the frozen outline: SIGNOFF PASS in run o09
+  (28 checks, `--record`), trunk report with no exception over 383 trunk
+  nets, utilization 51.4%, hand-off views and abstract check.
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
   the integration notes (`doc/integration.rst`) and the design-review log
   (`doc/design_review.rst`, R1 to R16).
@@ -95,20 +101,24 @@ Closed:
 - Trunks are detail-routed first, alone on Metal4 and Metal5, in a session of
   their own (`flow/route_trunks.tcl`), and the other nets around them with
   the trunks held. The trunk reports list no exception over 383 partition
-  trunk nets (run o08) and 132 top trunk nets (run r07).
-- The ECO stage repairs with one corner loaded in each of two sessions
-  (setup and slew at slow, hold at fast), reads parasitics extracted from the
-  written database as sign-off extracts them, lifts the case analysis of
-  `scan_en` and `test_mode` for its electrical repair, and routes only the
-  nets that it touched; no DRT-1010 since. Its fast corner reads the cell
-  view without its pin-capacitance ranges and the SDC after the parasitics,
-  as sign-off times them (run e03): on run o06 its one-corner figures were
-  setup +0.023 ns and hold +0.050 ns against sign-off's +0.0228 and
-  +0.0503 ns. A marker against a held trunk, or a diode on a trunk, sends
-  the trunk back to a trunk session of its own (run e03 cleared e02's two
-  shorts so), and passing trunks stay out of the antenna repair.
-  Delay cells are barred from its electrical repair, which works to a 25%
-  margin, and tie cells far from their loads move to them (run o07).
+  trunk nets (run o09) and 132 top trunk nets (run r07).
+- The ECO stage repairs setup and the electrical limits with the slow corner
+  alone, then hold and the electrical limits again with both corners loaded
+  and a 0.1 ns setup margin, so that no hold buffer breaks setup at slow. It
+  reads parasitics extracted from the written database as sign-off extracts
+  them, lifts the case analysis of `scan_en` and `test_mode` for its
+  electrical repair, and routes only the nets that it touched; no DRT-1010
+  since. Its fast corner reads the cell view without its pin-capacitance
+  ranges and the SDC after the parasitics, as sign-off times them (run
+  e03): on run o06 its one-corner figures were setup +0.023 ns and hold
+  +0.050 ns against sign-off's +0.0228 and +0.0503 ns; on o09 +0.031 and
+  +0.051 ns against sign-off's +0.0310 and +0.0513 ns. A marker against a held
+  trunk, a Recheck marker or a marker off Metal4 and Metal5 on one, or a
+  diode on a trunk, sends the trunk back to a trunk session of its own (run
+  e03 cleared e02's two shorts so), and passing trunks stay out of the
+  antenna repair. Delay cells are barred from its electrical repair, which
+  works to a 25% margin, also against the SRAM pins' own limits (run o09),
+  and tie cells far from their loads move to them (run o07).
 - The partition LEF opens its Metal4 obstruction beside the clock pin, where
   the top's double-width trunk lands (the top's trial route had 8 unrepairable
   spacing errors there).
@@ -127,27 +137,29 @@ Closed:
   check, each seen to fail on a bad input.
 
 Open:
-- The partition does not pass: its best run (o08) misses the SRAM's slew
-  limit at `u_bank2.u_macro/B_ADDR[4]` by 5 ps (0.6005 ns against
-  0.5952 ns at slow aged); the ECO's repair, at a 25% margin, did not see
-  the net as routed again. Run o07 had 3 pins over 0.9 ns behind a buffer
-  moved off the banks, which commit adfa053 mended.
 - The top (run r07) was laid out on the views of the o06 partition, not on
-  a passing partition, so `levels` fails. Its setup fails by 0.781 ns:
-  the ECO's hold session sees the fast corner alone and put a delay cell
-  (0.82 ns at slow) on `tick` after the setup session had run. Hold repair
-  must be bounded by setup at slow, for example by a further setup session
-  or by hold repair with both corners loaded once the reference pins are
-  read as sign-off reads them.
+  the passing partition of o09, so `levels` fails. Its setup fails by
+  0.781 ns: the ECO's hold session, with the fast corner alone, put a delay
+  cell (0.82 ns at slow) on `tick` to mend 23 ps of hold margin. The hold
+  session now loads both corners with a 0.1 ns setup margin (commit
+  4fa94ba); on the partition (o09) it gave the same hold and setup as
+  before, and it has not run at the top.
 - The top's routing check finds 20 markers and LVS 4 shorts (run r07),
   between signal nets and held trunks in the band above partitions 2 and 3.
-  The router had reported 17 markers there that named one held trunk alone,
-  and `outline_artefacts` in `flow/trunk_route.tcl` counted them apart as
-  artefacts of the trunks' outline copies. They were real: a held trunk is
-  read back into the signal session as an outline copy (the router takes a
-  routed wire at the layer's default width), which is not the wire that is
-  put back after the pass. Such markers must count, and the held trunks
-  need a faithful copy. The partition's routes had no such marker.
+  There the ECO's signal pass had left 14 Recheck markers (regions that the
+  router left unfinished when its 24 iterations ran out) and one Metal2
+  marker, each naming one held trunk, and `outline_artefacts` had counted
+  them apart as artefacts of the trunks' outline copies. Since commit
+  88fd5f8 only a one-trunk marker on Metal4 or Metal5 that is not a Recheck
+  counts apart, and the ECO hands any other trunk so named back to a trunk
+  session; not yet run at the top. Holding the trunks as special wiring of
+  their exact shapes instead (commit 4fa94ba) crashed the detailed router
+  at both levels (signal 11 in `dbITerm::setAccessPoint` while it wrote
+  access points), so it was taken back (commit 085233c).
+- The top's route of run r08 (6 threads, on the o08 partition's views,
+  whose LEF is that of o06 and o09) was stopped in its signal pass after
+  42 iterations with 12 to 181 markers; the same stage converged at 8
+  threads in run r07. The cause is not known.
 - The top's guides are not applied (runs n02, n03). The register file's
   region stopped the resizer (RSZ-2008: its registers piled up at the
   region's corners); the first combiner level's regions placed, but the
@@ -158,17 +170,16 @@ Open:
   the own checks) has not been run in one go, and release 1.0 is not made.
   The stages of runs o06, o07, o08 and r07 were run in order in clean
   clones; the partition's route stage was restarted once with a changed
-  trunk session, and the ECOs of o07 and o08 ran in copies of o06's build
-  folder up to `8_route`.
+  trunk session, and the ECOs of o07, o08 and o09 ran in copies of o06's
+  build folder up to `8_route`.
 - The kit has no SRAM view at -40 C: its `fast_1p32V_m55C` view stands in
   for the corner `fast_1p32V_m40C` at both levels.
 - Mutant survivors that are argued equivalent in the design review:
   `apply_pending` never reset in `tdl_path`, `cfg_apply` stuck at 1 in a
   profile load, and `u_commit.load` inverted for the ramp field (equivalent
   in functional mode only).
-- The hand-off views and the abstract check now run in `make signoff`, but
-  were not built in this session: the partition's views were last checked
-  (run a01) on the o04 layout, and the top's were not built.
+- The partition's hand-off views and abstract check were built on the o09
+  layout (run o09: the check passed the clean views and failed every damaged copy); the top's were not built on a final layout.
 
 ## Building and testing
 
