@@ -401,26 +401,30 @@ worst of each term at each corner.
 ------------
 
 The check passed all 17 items on the views of the partition's layout of
-run o04 (record a01). The largest gaps are listed below.
+run o09 (record o09). The largest gaps are listed below.
 
 =====================  ==================  ==================  =============
 Corner                 Clock-to-output     Setup and hold      Insertion
 =====================  ==================  ==================  =============
-slow_1p08V_125C_aged   1.6 ps of 6.5 ps    0.0 ps of 0.1 ps    0.0 ps
-typ_1p20V_25C          1.6 ps of 5.3 ps    0.0 ps of 0.1 ps    0.0 ps
-fast_1p32V_m40C        1.7 ps of 4.9 ps    0.0 ps of 0.1 ps    0.0 ps
+slow_1p08V_125C_aged   1.1 ps of 5.2 ps    0.0 ps of 0.1 ps    0.0 ps
+typ_1p20V_25C          1.1 ps of 4.2 ps    0.0 ps of 0.1 ps    0.0 ps
+fast_1p32V_m40C        1.2 ps of 3.9 ps    0.0 ps of 0.1 ps    0.0 ps
 =====================  ==================  ==================  =============
 
-The insertion delay at the partition's clock pin is 1.543 to 2.512 ns at
-slow aged, 0.899 to 1.576 ns at typical and 0.617 to 1.143 ns at fast. The
-layout's early clock-to-output time lies up to 57.7 ps below the late one
-that the model gives, so hold at the chip's inputs fed by the partition is
-read optimistically by up to that much.
+The insertion delay at the partition's clock pin is 2.137 to 2.585 ns at
+slow aged, 1.240 to 1.543 ns at typical and 0.850 to 1.078 ns at fast over
+1,468 sinks, with an ideal edge at the pin; with a 400 ps edge at the pin
+the layout gives 2.302 to 2.749 ns, 1.355 to 1.657 ns and 0.934 to
+1.161 ns. The layout's early clock-to-output time lies up to 68.8 ps
+(slow aged), 46.0 ps (typical) and 36.3 ps (fast) below the late one that
+the model gives for both, so hold at the chip's inputs fed by the partition
+is read optimistically by up to that much.
 
 12 Not signed off
 =================
 
-Neither level is signed off. The failing items of each level's sign-off
-run stand in ``signoff/pending`` with their figures and causes, and the
-README lists what is closed and what is open, with the run that gave each
-figure. Views built from these layouts carry those misses with them.
+The partition ``tdl_path`` is signed off (run o09, SIGNOFF PASS). The top
+``moose_tdl`` is not: the failing items of its last sign-off run stand in
+``signoff/pending`` with their figures and causes, and the README lists
+what is closed and what is open, with the run that gave each figure.
+Views built from the top's layout carry its misses with them.
