@@ -379,10 +379,11 @@ partition utilization (section 6.4). Its sizes are listed below.
 Item                                Size                  Derivation
 ==================================  ====================  =================================================
 Partition outline                   882 x 1,523 um        section 6.4
-Die width                           3,686 um              4 x 882 + 3 x 40 + 2 x 19
+Die width                           3,686 um              4 x 882 + 3 x 39.6 + 19.2 + 20.0
 Die height                          1,843 um              1,523 + 300 + 20
-Partition west edges (x)            19, 941, 1,863,       19 um margin, then 882 + 40 um pitch
-                                    2,785 um
+Partition west edges (x)            19.2, 940.8,          19.2 um margin, then a pitch of 882 + 39.6 =
+                                    1,862.4, 2,784 um     921.6 um (1,920 Metal4 tracks), so that every
+                                                          partition pin lies on the top's Metal4 tracks
 Partition row (y)                   20 to 1,543 um        20 um margin at the south edge
 Top band                            1,543 to 1,843 um     1,843 - 1,523 - 20 = 300 um
 Monitor keep-out                    150 x 150 um          north-east corner, x 3,536 to 3,686,
@@ -482,8 +483,8 @@ layout used a first estimate of 1,000 x 1,760 um, where the figure was 32.3%.
 
 The outline that gives 52% with the same cell area is derived below. The
 partition keeps an aspect near 1.76, its core margins (9.6 um and 7.56 um)
-and its halos, and the die keeps the 40 um channels, a 19 um edge and the
-300 um top band, which leaves it twice as wide as tall. Die area is held as a
+and its halos, and the die keeps channels of 40 um at most, edges of about
+20 um and the 300 um top band, which leaves it twice as wide as tall. Die area is held as a
 goal at each level.
 
 ==================================  ====================  =================================================

@@ -46,8 +46,17 @@ export ABC_LOAD_FF       = 6
 export FLOORPLAN_STYLE   = top
 export DIE_SIZE          = 3686 1843
 export CORE_MARGIN       = 9.6 7.56
-export BLOCK_ORIGIN      = 19 20
-export BLOCK_SPACING     = 40
+# Every partition pin lies on the partition's own Metal4 track (pitch 0.48 um
+# from its origin). The partitions' west edges are therefore multiples of
+# 0.48 um (19.2 um, then a pitch of 882 + 39.6 = 1,920 x 0.48 um), so the
+# pins lie on the top's Metal4 tracks too. At 19 um and 40 um they lay 0.04
+# to 0.28 um off, and each clock trunk reached its partition's clock pin
+# with a jog. The top's last routing marker in run r07 was a spacing marker
+# of such a trunk with itself at u_path2's clock pin, and in run r08 one
+# Metal4 spacing marker stood through 41 iterations while the regions that
+# the router rechecked round it came and went.
+export BLOCK_ORIGIN      = 19.2 20
+export BLOCK_SPACING     = 39.6
 export MACRO_HALO        = 5
 export KEEPOUT_SIZE      = 150
 export KEEPOUT_LAYERS    = Metal1 Metal2 Metal3 Metal4 TopMetal1 TopMetal2
