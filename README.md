@@ -27,11 +27,13 @@ whole run (r07) was laid out on the views of the earlier partition of run
 o06 and fails setup by 0.781 ns (a hold delay cell on `tick`), routing, DRC
 and LVS (shorts between signal nets and held clock trunks at two places)
 and levels. The causes of its setup and routing misses are mended in the
-ECO and route scripts (commits 4fa94ba and 88fd5f8), but the top was not
-laid out again: its route (run r08, on the partition views of o08, whose
-LEF is that of o06 and o09) was stopped in the signal pass, still at 12 to
-181 markers after 42 iterations, when this session's time ran short. `make signoff` has not been
-run in one go, and release 1.0 is not made. Every listed miss and its cause
+ECO and route scripts (commits 4fa94ba and 88fd5f8), and the partitions now
+sit on the top's Metal4 track grid (commit 3b4ba29), but the top was not
+laid out again to the end: on the o09 partition (run r09) it reached global
+routing with no overflow (setup +0.016 ns, hold +0.050 ns after repair),
+and its detailed route's signal session did not settle (only Recheck
+markers round held trunks, then a stalled iteration) and was stopped.
+`make signoff` has not been run in one go, and release 1.0 is not made. Every listed miss and its cause
 are in `signoff/pending` and the run records.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
@@ -70,7 +72,10 @@ listed in `runs/runs.csv`, and each record named in the last column is in
 Closed:
 - The partition `tdl_path` at the frozen outline: SIGNOFF PASS in run o09
   (28 checks, `--record`), trunk report with no exception over 383 trunk
-  nets, utilization 51.4%, hand-off views and abstract check.
+  nets, utilization 51.4%, hand-off views and abstract check. The release
+  bars (`signoff run signoff/tdl_path.toml --release`, from the working
+  checkout with the lock beside it, on o09's layout at commit d759b3b) give
+  SIGNOFF PASS with 30 checks, lock and record among them.
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
   the integration notes (`doc/integration.rst`) and the design-review log
   (`doc/design_review.rst`, R1 to R16).
@@ -156,10 +161,15 @@ Open:
   their exact shapes instead (commit 4fa94ba) crashed the detailed router
   at both levels (signal 11 in `dbITerm::setAccessPoint` while it wrote
   access points), so it was taken back (commit 085233c).
-- The top's route of run r08 (6 threads, on the o08 partition's views,
-  whose LEF is that of o06 and o09) was stopped in its signal pass after
-  42 iterations with 12 to 181 markers; the same stage converged at 8
-  threads in run r07. The cause is not known.
+- The top's detailed route does not settle (runs r08 and r09). In r08 the
+  signal session kept one Metal4 spacing marker of a clock trunk with
+  itself at a partition's clock pin, which lay off the top's Metal4 tracks,
+  and stalled in its 42nd iteration, at 6 and at 8 threads alike. With the
+  partitions on the track grid (r09) that marker went, but Recheck markers
+  round held trunks rose and fell after every real marker was gone, and
+  the 26th iteration stalled on one thread. The route stage cannot yet hand
+  a held trunk back to a trunk session as the ECO's route does; that is
+  the next step.
 - The top's guides are not applied (runs n02, n03). The register file's
   region stopped the resizer (RSZ-2008: its registers piled up at the
   region's corners); the first combiner level's regions placed, but the
@@ -194,7 +204,7 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 16 minutes in a clean clone with an empty HOME (commit b547c26), while
+took 18 minutes in a clean clone with an empty HOME (commit 3b4ba29), while
 layout and sign-off runs shared the machine.
 
 The flow stages run per level, each keeping its database under
