@@ -84,7 +84,7 @@ $(eval $(call stamp_rule,place,flow/place.tcl $(SDC_FILE)))
 $(eval $(call stamp_rule,abstract,flow/abstract.tcl))
 $(eval $(call stamp_rule,cts,$(CTS_SCRIPT) flow/clock_tree.tcl $(SDC_FILE)))
 $(eval $(call stamp_rule,global_route,flow/global_route.tcl flow/clock_balance.tcl flow/routed_balance.tcl flow/clock_tree.tcl flow/timing_session.tcl flow/route.mk))
-$(eval $(call stamp_rule,route,flow/route.tcl flow/route_trunks.tcl flow/eco_nets.tcl flow/trunk_route.tcl flow/timing_session.tcl flow/route.mk))
+$(eval $(call stamp_rule,route,flow/route.tcl flow/route_trunks.tcl flow/trunk_route.tcl flow/timing_session.tcl flow/route.mk))
 $(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_nets.tcl flow/extract_corners.tcl flow/route_trunks.tcl flow/trunk_route.tcl flow/extract.tcl flow/timing_session.tcl flow/corner_timing.tcl flow/route.mk))
 $(eval $(call stamp_rule,scan,flow/scan.py flow/session.py $(SDC_FILE)))
 
@@ -195,19 +195,7 @@ $(OUT)/8_route.odb: $(OUT)/7_global_route.odb $(STAMPS)/route.sha
 	$(call STAGE_RUN,8_route_trunks) env ROUTE_IN=$(OUT)/7_global_route.odb ROUTE_OUT=$(OUT)/8_route_trunks.odb \
 	  ROUTE_REPORT=$(REPORTS)/8_route_trunks_drc $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 \
 	  | tee $(LOGS)/8_route_trunks.log
-	rm -f $(OUT)/8_route.odb
-	input=$(OUT)/8_route_trunks.odb; \
-	for pass in 1 2 3; do \
-	  rm -f $(OUT)/8_route_reroute.odb; \
-	  $(call STAGE_RUN,8_route_$$pass) env ROUTE_SIGNAL_IN=$$input ROUTE_PASS=$$pass ROUTE_PASSES=3 \
-	    $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/8_route_$$pass.log; \
-	  test -f $(OUT)/8_route_reroute.odb || break; \
-	  $(call STAGE_RUN,8_route_trunks_$$pass) env ROUTE_IN=$(OUT)/8_route_reroute.odb ROUTE_OUT=$(OUT)/8_route_trunks_$$pass.odb \
-	    ROUTE_REPORT=$(REPORTS)/8_route_trunks_$${pass}_drc $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 \
-	    | tee $(LOGS)/8_route_trunks_$$pass.log; \
-	  input=$(OUT)/8_route_trunks_$$pass.odb; \
-	done; \
-	test -f $(OUT)/8_route.odb
+	$(call STAGE_RUN,8_route) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
 $(OUT)/9_final.odb: $(OUT)/8_route.odb $(STAMPS)/eco.sha
 	$(call STAGE_RUN,9_eco_setup) env ECO_STEP=setup $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 \

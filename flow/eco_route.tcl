@@ -39,6 +39,37 @@ proc marker_nets { report } {
   return [dict keys $names]
 }
 
+# Held trunk nets named in the markers of a router report
+proc marker_trunks { report } {
+  set names [dict create]
+  set channel [open $report r]
+  set type ""
+  set sources {}
+  foreach line [split [read $channel] "\n"] {
+    regexp {^\s*violation type:\s*(\S+)} $line -> type
+    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      set sources [lsort -unique $sources]
+    }
+    if { [regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer] } {
+      # A marker of one trunk alone on Metal4 or Metal5 is an outline
+      # artefact (trunk_route.tcl), unless the router left it unfinished
+      if { [llength $sources] < 2 && $type != "Recheck" && $layer in {Metal4 Metal5} } {
+        continue
+      }
+      foreach source $sources {
+        if { [string match "net:*" $source] } {
+          set net [[ord::get_db_block] findNet [string range $source 4 end]]
+          if { $net != "NULL" && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
+            dict set names [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
 # A marker between a signal net and a held trunk: the router cannot rip the
 # trunk up, and rerouting the signal nets alone twice put them back on the
 # same shorts (two shorts with delaynet_5_clk on Metal5 in run e02). The

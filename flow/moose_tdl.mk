@@ -103,12 +103,6 @@ export PDN_TM2_OFFSET    = 20.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Iterations of the route stage's signal session. In run r09 its last real
-# marker went by the 17th iteration and only Recheck markers round held
-# trunks followed, so it ends at 24, as the ECO's route does, and a held
-# trunk so named goes back to the trunk session (flow/route.tcl).
-export ROUTE_END_ITER    = 24
-
 
 # ------------------------------------------------------------------------------
 # Placement
