@@ -1,6 +1,6 @@
-=======================================================
-r09 Top on the o09 partition, pins on the track grid
-=======================================================
+=================================================================
+r09 Top on the o09 partition, pins on the track grid; ECO stopped
+=================================================================
 
 The top was laid out again from synthesis at commit 3b4ba29, in the clone
 of run r08, on the views of the o09 partition (``make LEVEL=moose_tdl
@@ -29,8 +29,10 @@ trunk session               194 trunk nets routed with no marker, one antenna
 signal session              from 12,227 markers to 21 by the 17th iteration,
                             every one a Recheck marker from then on (no
                             spacing or short marker); 143 Recheck markers after
-                            the 25th iteration, and the 26th ran on one thread
-                            for more than 15 minutes
+                            the 25th iteration; the 26th ran on one thread for
+                            about 20 minutes; the session then settled and
+                            ended with no marker (stage 2,911 s); after the
+                            route, setup +1.119 ns and hold -0.108 ns
 ==========================  ====================================================
 
 At the partitions' clock pins (read with a short OpenROAD query of
@@ -41,14 +43,55 @@ Metal4 jog from the next track or two, so the floorplan change removed the
 off-track pin but not every jog. The spacing marker of a trunk with itself
 that stood through runs r07 and r08 did not appear.
 
-2. Open
+2. ECO
+======
+
+The ECO of the same commit followed. Its setup session (slow alone) read
+setup +0.125 ns, moved 4 tie cells, repaired 158 slew items (123 cells
+resized, 33 buffers in 55 nets) and found no setup violation. Its hold
+session (both corners, 0.1 ns setup margin) read hold +0.039 ns and put in
+4 hold buffers (hold +0.056 ns after repair), with no delay cell on
+``tick``; 381 of 18,868 nets lost their wires. The ECO's make was stopped
+by mistake during its trunk session (the route stage was being started
+again with a change that was then taken back, commit bcb7465), and
+``8_route.odb`` was deleted with it; the ECO went on from the saved
+``9_eco_repaired.odb`` with the Makefile recipe's later steps run by hand
+in the same order.
+
+The ECO's signal pass ended at its 24 iterations with 21 Recheck markers on
+four held trunks (``clknet_1_0_4_clk``, ``clknet_5_8_1_clk_regs``,
+``clknet_5_19_1_clk_regs``, ``clknet_5_21_1_clk_regs``), which went back to
+a trunk session as the ECO now does. That trunk session failed with 19
+markers, none at those four trunks:
+
+* 11 Metal4 spacing markers of the clock trunks of u_path2 and u_path3
+  (``net6911``, ``net6912``) with themselves and with the partition
+  instance at their clock pins, where the trunks reach the pins with jogs;
+* 2 Metal4 and 2 Metal5 spacing markers and 6 shorts (Metal3, Metal4,
+  Metal5) between held signal nets and held trunks within about 25 um of
+  the clock pins of u_path2 and u_path3 (for example ``net6368`` with
+  ``net6915`` on Metal3 at (3,020.6, 1,555.6) um, ``path_error[13]`` with
+  ``clknet_1_1_4_clk`` at (3,018.6, 1,564.0) um).
+
+Neither the route stage's signal session (no marker) nor the ECO's signal
+pass (Recheck markers elsewhere) reported these shorts, and they lie where
+run r07's sign-off found its shorts and spacing errors, beside partition
+clock pins. The signal sessions therefore do not see every shape of a held
+trunk near a partition's clock pin, while a trunk session does. No
+``9_final`` database, GDS or sign-off of this layout exists.
+
+3. Open
 =======
 
-The signal session did not settle: Recheck markers, regions that the router
-revisits, rose and fell round held trunks after every real marker was gone,
-and one iteration stalled on a single thread, as in run r08. The route
-stage has no way to hand a held trunk back to a trunk session, which the
-ECO's route has (run e03); with it the route would stop the signal session
-once only markers on held trunks remain, reroute those trunks round the
-signal nets and route the signal nets again. That is not written yet. The
-run was stopped there; no ECO, GDS or sign-off of this layout exists.
+* Find which shapes of a held trunk the signal session misses near the
+  partition clock pins (the outline copy is read back at the layer's width
+  with patches on Metal4 and Metal5 only; the jogs at the pins carry Metal3
+  pieces and Metal4 pieces of default width), and hold the trunks so that
+  the router sees each shape; the special-wiring hold of commit 4fa94ba
+  crashed the router (run r08).
+* Land each trunk straight on its partition clock pin: 3 of the 4 still jog
+  although the pins now lie on the track grid.
+* A trunk session after each signal pass, with every net held, reports the
+  hidden shorts; until the hold is faithful it can stand as the check that
+  stops the stage.
+

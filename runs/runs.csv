@@ -48,4 +48,4 @@ f03,2026-12-21,dda4e19,both,flat checks,-0.857,-45.000,0.029,not run,not run,not
 o08,2026-12-21,adfa053,tdl_path,signoff,0.031,0.000,0.051,0,0,342120
 o09,2026-12-21,ca82215,tdl_path,signoff,0.031,0.000,0.051,0,0,342424
 r08,2026-12-21,88fd5f8,moose_tdl,route,not run,not run,not run,not run,not run,not run
-r09,2026-12-21,3b4ba29,moose_tdl,global route,0.016,0.000,0.050,0,not run,not measured
+r09,2026-12-21,3b4ba29,moose_tdl,eco (stopped in its trunk session),0.125,0.000,0.056,0,not run,not measured

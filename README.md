@@ -29,10 +29,14 @@ and LVS (shorts between signal nets and held clock trunks at two places)
 and levels. The causes of its setup and routing misses are mended in the
 ECO and route scripts (commits 4fa94ba and 88fd5f8), and the partitions now
 sit on the top's Metal4 track grid (commit 3b4ba29), but the top was not
-laid out again to the end: on the o09 partition (run r09) it reached global
-routing with no overflow (setup +0.016 ns, hold +0.050 ns after repair),
-and its detailed route's signal session did not settle (only Recheck
-markers round held trunks, then a stalled iteration) and was stopped.
+laid out again to the end. On the o09 partition (run r09) its detailed
+route ended with no marker and the ECO's repairs gave setup +0.125 ns
+before and hold +0.056 ns after repair with no delay cell on `tick`; its
+route then stopped in a trunk session that found shorts and spacing
+errors between held trunks and signal nets beside the clock pins of
+`u_path2` and `u_path3`, which neither signal session had reported: the
+way trunks are held in a signal session hides some of their shapes near
+the partition clock pins.
 `make signoff` has not been run in one go, and release 1.0 is not made. Every listed miss and its cause
 are in `signoff/pending` and the run records.
 
@@ -161,15 +165,22 @@ Open:
   their exact shapes instead (commit 4fa94ba) crashed the detailed router
   at both levels (signal 11 in `dbITerm::setAccessPoint` while it wrote
   access points), so it was taken back (commit 085233c).
-- The top's detailed route does not settle (runs r08 and r09). In r08 the
-  signal session kept one Metal4 spacing marker of a clock trunk with
-  itself at a partition's clock pin, which lay off the top's Metal4 tracks,
-  and stalled in its 42nd iteration, at 6 and at 8 threads alike. With the
-  partitions on the track grid (r09) that marker went, but Recheck markers
-  round held trunks rose and fell after every real marker was gone, and
-  the 26th iteration stalled on one thread. The route stage cannot yet hand
-  a held trunk back to a trunk session as the ECO's route does; that is
-  the next step.
+- The top's detailed route hides shorts beside the partition clock pins
+  (runs r07, r08, r09). The signal sessions hold each routed trunk as an
+  outline copy (its wire read back at the layer's width with patches over
+  its Metal4 and Metal5 segments); near the partitions' clock pins, where
+  the trunks reach the pins with jogs, they route signal nets into shapes
+  of the trunks without a marker. In r09 a later trunk session, with every
+  net held, reported 6 shorts and 4 spacing errors there, at the places of
+  r07's sign-off shorts. Holding the trunks as special wiring of their
+  exact shapes (commit 4fa94ba) crashed the router (signal 11 in
+  `dbITerm::setAccessPoint`) and was taken back. In r08 (pins 0.04 to
+  0.28 um off the top's Metal4 tracks) the signal session kept a spacing
+  marker of a trunk with itself at a clock pin and stalled; with the pins
+  on the track grid (r09) it settled, but 3 of the 4 trunks still reach
+  their pins with a jog. Next: find the shapes that the outline copy
+  misses, land the trunks straight on the pins, and stop the stage on a
+  trunk session's check after each signal pass.
 - The top's guides are not applied (runs n02, n03). The register file's
   region stopped the resizer (RSZ-2008: its registers piled up at the
   region's corners); the first combiner level's regions placed, but the
