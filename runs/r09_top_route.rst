@@ -80,15 +80,25 @@ clock pins. The signal sessions therefore do not see every shape of a held
 trunk near a partition's clock pin, while a trunk session does. No
 ``9_final`` database, GDS or sign-off of this layout exists.
 
+A query of ``9_eco_reroute.odb`` (the database that the ECO's signal pass
+wrote) shows two of the shorts as plain overlaps. The trunk ``net6915``
+drops from Metal4 to a cell pin through a Via1 to Via3 stack at
+(3,021.12, 1,555.68) um, and the signal net ``net6368`` runs straight
+through the stack's Metal3 enclosure on Metal3 from x = 3,007.1 to
+3,028.9 um. The trunk ``net6914`` has a double-width Metal5 segment from
+x = 2,099.8 to 2,102.6 um at y = 1,562.2 to 1,562.6 um, and the signal net
+``net6414`` runs on Metal5 at y = 1,562.3 to 1,562.5 um from x = 1,715.4
+to 2,285.4 um, through it. A router that saw those trunk shapes would have
+marked both, so the signal sessions did not see them at all, not merely
+their width.
+
 3. Open
 =======
 
-* Find which shapes of a held trunk the signal session misses near the
-  partition clock pins (the outline copy is read back at the layer's width
-  with patches on Metal4 and Metal5 only; the jogs at the pins carry Metal3
-  pieces and Metal4 pieces of default width), and hold the trunks so that
-  the router sees each shape; the special-wiring hold of commit 4fa94ba
-  crashed the router (run r08).
+* Find why the signal sessions do not see some shapes of a held trunk (a
+  via stack and a Metal5 segment above), and hold the trunks so that the
+  router sees each shape; the special-wiring hold of commit 4fa94ba crashed
+  the router (run r08).
 * Land each trunk straight on its partition clock pin: 3 of the 4 still jog
   although the pins now lie on the track grid.
 * A trunk session after each signal pass, with every net held, reports the

@@ -172,7 +172,9 @@ Open:
   the trunks reach the pins with jogs, they route signal nets into shapes
   of the trunks without a marker. In r09 a later trunk session, with every
   net held, reported 6 shorts and 4 spacing errors there, at the places of
-  r07's sign-off shorts. Holding the trunks as special wiring of their
+  r07's sign-off shorts; two of them are signal wires laid straight through
+  a trunk's via stack and through a trunk's Metal5 segment, so the signal
+  sessions did not see those trunk shapes at all. Holding the trunks as special wiring of their
   exact shapes (commit 4fa94ba) crashed the router (signal 11 in
   `dbITerm::setAccessPoint`) and was taken back. In r08 (pins 0.04 to
   0.28 um off the top's Metal4 tracks) the signal session kept a spacing
