@@ -92,6 +92,19 @@ to 2,285.4 um, through it. A router that saw those trunk shapes would have
 marked both, so the signal sessions did not see them at all, not merely
 their width.
 
+A probe session then took ``9_eco_trunks.odb`` (the ECO's input to its
+signal pass), held the trunks as the signal pass does, ran the detailed
+router for 8 iterations (11 Metal4 spacing markers left) and compared each
+held trunk's wire before and after. 4 of the 194 held trunks came back
+changed, the four that reach the partitions' clock pins (``net6909`` to
+``net6912``): their default-width jog pieces at the pins came back at the
+rule's double width. The router therefore rewrites held trunks, which the
+flow assumes it never does, and the wire put back after the pass is not
+the one that the signal nets were routed against. The probe did not show
+whether this is how the shorts above arose: the nets ``net6368`` and
+``net6414`` were routed again in it, and no marker named them or the
+trunks ``net6914`` and ``net6915``.
+
 3. Open
 =======
 
