@@ -152,7 +152,8 @@ Open:
   cell (0.82 ns at slow) on `tick` to mend 23 ps of hold margin. The hold
   session now loads both corners with a 0.1 ns setup margin (commit
   4fa94ba); on the partition (o09) it gave the same hold and setup as
-  before, and it has not run at the top.
+  before, and at the top (r09) it put 4 hold buffers and no delay cell on
+  `tick`, but that ECO stopped before its final timing.
 - The top's routing check finds 20 markers and LVS 4 shorts (run r07),
   between signal nets and held trunks in the band above partitions 2 and 3.
   There the ECO's signal pass had left 14 Recheck markers (regions that the
@@ -161,7 +162,9 @@ Open:
   them apart as artefacts of the trunks' outline copies. Since commit
   88fd5f8 only a one-trunk marker on Metal4 or Metal5 that is not a Recheck
   counts apart, and the ECO hands any other trunk so named back to a trunk
-  session; not yet run at the top. Holding the trunks as special wiring of
+  session (at the top in r09: 21 Recheck markers on four trunks, handed
+  back; the trunk session then stopped on the shorts of the next item).
+  Holding the trunks as special wiring of
   their exact shapes instead (commit 4fa94ba) crashed the detailed router
   at both levels (signal 11 in `dbITerm::setAccessPoint` while it wrote
   access points), so it was taken back (commit 085233c).
@@ -217,7 +220,7 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 18 minutes in a clean clone with an empty HOME (commit 3b4ba29), while
+took 12 minutes in a clean clone with an empty HOME (commit 235538a), while
 layout and sign-off runs shared the machine.
 
 The flow stages run per level, each keeping its database under
