@@ -102,8 +102,8 @@ rule's double width. The router therefore rewrites held trunks, which the
 flow assumes it never does, and the wire put back after the pass is not
 the one that the signal nets were routed against. The probe did not show
 whether this is how the shorts above arose: the nets ``net6368`` and
-``net6414`` were routed again in it, and no marker named them or the
-trunks ``net6914`` and ``net6915``.
+``net6414`` were routed again in it away from the two places, and no
+marker named them or the trunks ``net6914`` and ``net6915``.
 
 3. Open
 =======
