@@ -220,7 +220,7 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 12 minutes in a clean clone with an empty HOME (commit 235538a), while
+took 14 minutes in a clean clone with an empty HOME (commit d31bdb9), while
 layout and sign-off runs shared the machine.
 
 The flow stages run per level, each keeping its database under
