@@ -39,34 +39,51 @@ proc marker_nets { report } {
   return [dict keys $names]
 }
 
-# Held trunk nets named in the markers of a router report
+# Trunk nets in the markers of a router report: those named in a marker,
+# and, for a marker against a blockage (a held trunk is one in the signal
+# pass), those with a shape within 0.5 um of it
 proc marker_trunks { report } {
+  set block [ord::get_db_block]
+  set reach [expr { round(0.5 * [$block getDbUnitsPerMicron]) }]
   set names [dict create]
+  set located {}
   set channel [open $report r]
-  set type ""
   set sources {}
   foreach line [split [read $channel] "\n"] {
-    regexp {^\s*violation type:\s*(\S+)} $line -> type
     if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
       set sources [lsort -unique $sources]
     }
-    if { [regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer] } {
-      # A marker of one trunk alone on Metal4 or Metal5 is an outline
-      # artefact (trunk_route.tcl), unless the router left it unfinished
-      if { [llength $sources] < 2 && $type != "Recheck" && $layer in {Metal4 Metal5} } {
-        continue
-      }
+    if { [regexp {^\s*bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\)} $line -> x0 y0 x1 y1] } {
       foreach source $sources {
         if { [string match "net:*" $source] } {
-          set net [[ord::get_db_block] findNet [string range $source 4 end]]
+          set net [$block findNet [string range $source 4 end]]
           if { $net != "NULL" && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
+            dict set names [$net getName] 1
+          }
+        } elseif { ![string match "inst:*" $source] } {
+          lappend located [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * [$block getDbUnitsPerMicron]) } }]
+        }
+      }
+      set sources {}
+    }
+  }
+  close $channel
+  if { [llength $located] > 0 } {
+    foreach net [trunk_route_nets] {
+      if { [$net getWire] == "NULL" || [dict exists $names [$net getName]] } {
+        continue
+      }
+      foreach box [wire_boxes [$net getWire]] {
+        lassign $box layer bx0 by0 bx1 by1
+        foreach marker $located {
+          lassign $marker mx0 my0 mx1 my1
+          if { $bx0 <= $mx1 + $reach && $mx0 <= $bx1 + $reach && $by0 <= $my1 + $reach && $my0 <= $by1 + $reach } {
             dict set names [$net getName] 1
           }
         }
       }
     }
   }
-  close $channel
   return [dict keys $names]
 }
 

@@ -96,49 +96,105 @@ proc lift_dropped_guides { trunks } {
   return $lifted
 }
 
-# A new router session reads a routed wire at the layer's width and ignores
-# the rule on its paths, so wide trunk segments come back narrow and meet in
-# spacing errors the router cannot repair. Each trunk carries a copy of its
-# wire with a patch over every Metal4 and Metal5 segment instead, and the
-# routed wire is put back once the other nets are done.
-proc outline_trunk_wires { nets } {
-  set saved {}
+# A held trunk is given to the router as routing blockages of its own
+# shapes, with the net marked special and its wire set aside for the
+# session, so the router can neither read it nor rewrite it. Held as a
+# routed wire without guides (up to run r09), a trunk was read back at the
+# layer's default width, and the router rewrote the trunks that reached the
+# partitions' clock pins: the wire put back after the pass was not the one
+# that the signal nets had been routed against, and signal wires lay
+# through a trunk's via stack and Metal5 segment (run r09). A blockage
+# keeps only the layer's own spacing, so the shapes on the layers of the
+# trunk rule are widened by the rule's spacing less the layer's minimum;
+# the other nets then keep the rule's spacing from the trunk.
+proc rule_spacing_bloat { net } {
+  set bloat [dict create]
+  set rule [$net getNonDefaultRule]
+  if { $rule == "NULL" } {
+    return $bloat
+  }
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] != "ROUTING" } {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if { $layer_rule == "NULL" } {
+      continue
+    }
+    set extra [expr { [$layer_rule getSpacing] - [$layer getSpacing] }]
+    if { $extra > 0 } {
+      dict set bloat [$layer getName] $extra
+    }
+  }
+  return $bloat
+}
+
+proc wire_boxes { wire } {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $shape] } {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if { ![$box isVia] } {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        continue
+      }
+      set via [$box getTechVia]
+      if { $via == "NULL" } {
+        set via [$box getVia]
+      }
+      set point [odb::dbWirePathShape_point_get $shape]
+      set x [$point getX]
+      set y [$point getY]
+      foreach via_box [$via getBoxes] {
+        lappend boxes [list [$via_box getTechLayer] [expr { [$via_box xMin] + $x }] \
+          [expr { [$via_box yMin] + $y }] [expr { [$via_box xMax] + $x }] [expr { [$via_box yMax] + $y }]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc hold_trunks { nets } {
+  set block [ord::get_db_block]
+  set wires {}
+  set blockages {}
   foreach net $nets {
     set wire [$net getWire]
     if { $wire == "NULL" } {
       continue
     }
-    $wire detach
-    set copy [odb::dbWire_create $net]
-    $copy append $wire
-    set encoder [odb::dbWireEncoder]
-    $encoder append $copy
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    set path [odb::dbWirePath]
-    set shape [odb::dbWirePathShape]
-    while { [$paths getNextPath $path] } {
-      while { [$paths getNextShape $shape] } {
-        set box [odb::dbWirePathShape_shape_get $shape]
-        if { [$box isVia] } {
-          continue
-        }
-        set layer [$box getTechLayer]
-        if { [$layer getName] ni {Metal4 Metal5} } {
-          continue
-        }
-        set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-        set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-        $encoder newPath $layer ROUTED
-        $encoder addPoint $x $y
-        $encoder addRect [expr { [$box xMin] - $x }] [expr { [$box yMin] - $y }] \
-                         [expr { [$box xMax] - $x }] [expr { [$box yMax] - $y }]
-      }
+    set bloat [rule_spacing_bloat $net]
+    set boxes [wire_boxes $wire]
+    if { [llength $boxes] == 0 } {
+      fail "trunk [$net getName] has a wire without shapes"
     }
-    $encoder end
-    lappend saved [list $net $wire]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set extra [expr { [dict exists $bloat [$layer getName]] ? [dict get $bloat [$layer getName]] : 0 }]
+      lappend blockages [odb::dbObstruction_create $block $layer [expr { $x0 - $extra }] \
+        [expr { $y0 - $extra }] [expr { $x1 + $extra }] [expr { $y1 + $extra }]]
+    }
+    $wire detach
+    $net setSpecial
+    lappend wires [list $net $wire]
   }
-  return $saved
+  return [list $wires $blockages]
+}
+
+proc release_trunks { hold } {
+  lassign $hold wires blockages
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  foreach entry $wires {
+    lassign $entry net wire
+    $net clearSpecial
+  }
+  restore_trunk_wires $wires
 }
 
 proc restore_trunk_wires { saved } {
@@ -212,8 +268,8 @@ proc route_trunk_pass { drc_prefix args } {
       lappend routed $net
     }
   }
-  set saved [outline_trunk_wires $routed]
-  puts "Trunk pass: [llength $open] trunk nets to route, [llength $routed] held as routed,\
+  set hold [hold_trunks $routed]
+  puts "Trunk pass: [llength $open] trunk nets to route, [llength $routed] held as blockages,\
     [llength $held] other nets held"
   set_routing_layers -signal $::env(CLOCK_ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
   detailed_route -output_drc ${drc_prefix}.rpt {*}$args
@@ -277,7 +333,7 @@ proc route_trunk_pass { drc_prefix args } {
   }
   tee -file ${drc_prefix}_antennas.rpt {check_antennas -verbose}
 
-  restore_trunk_wires $saved
+  release_trunks $hold
   foreach net $held {
     $net clearSpecial
   }
@@ -285,9 +341,8 @@ proc route_trunk_pass { drc_prefix args } {
   return [llength $open]
 }
 
-# Routes every other net with each routed trunk held as it is. A routed net
-# without guides is never ripped up, so the trunks keep their wires. Returns
-# the router's violations.
+# Routes every other net with each routed trunk held as blockages of its
+# shapes. Returns the router's violations.
 proc route_signal_pass { drc_prefix args } {
   set trunks [trunk_route_nets]
   set open [open_trunk_nets]
@@ -303,55 +358,14 @@ proc route_signal_pass { drc_prefix args } {
       lappend routed $net
     }
   }
-  set saved [outline_trunk_wires $routed]
-  puts "Signal pass: [llength $saved] trunk nets held as routed"
+  set hold [hold_trunks $routed]
+  puts "Signal pass: [llength [lindex $hold 0]] trunk nets held as [llength [lindex $hold 1]] blockages"
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                      -clock  $::env(CLOCK_ROUTING_LAYERS)
   detailed_route -output_drc ${drc_prefix}.rpt {*}$args
   set violations [drt::detailed_route_num_drvs]
-  restore_trunk_wires $saved
+  release_trunks $hold
   give_guides $trunk_guides
-  set artefacts [outline_artefacts ${drc_prefix}.rpt $routed]
-  puts "Signal pass violations: $violations, of which $artefacts between outlined trunk shapes alone"
-  return [expr { $violations - $artefacts }]
-}
-
-# A held trunk is read back at the layer's default width with its outline
-# patches over it, and where the wire ends on a partition's clock pin the two
-# leave a step that the router reports as a spacing error of the trunk with
-# itself (one at the top's clock pin of u_path2). The trunk's own wire, put
-# back after the pass, has no such step, and the router cannot touch a held
-# trunk, so such a marker, whose only source is one held trunk net, is
-# counted apart here if it lies on Metal4 or Metal5, where the patches are.
-# A Recheck marker is not: it is a region that the router left unfinished
-# when its iterations ran out. Fourteen of them on held trunks and one
-# Metal2 marker, all counted apart in run r07, were where the top's layout
-# had four shorts. Every other marker stands, and sign-off's DRC judges the
-# layout.
-proc outline_artefacts { report held } {
-  set names [dict create]
-  foreach net $held {
-    dict set names "net:[$net getName]" 1
-  }
-  if { ![file exists $report] } {
-    fail "no router report $report"
-  }
-  set channel [open $report r]
-  set count 0
-  set type ""
-  set sources {}
-  foreach line [split [read $channel] "\n"] {
-    regexp {^\s*violation type:\s*(\S+)} $line -> type
-    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
-      set sources [lsort -unique $sources]
-    }
-    if { [regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer]
-         && $type != "Recheck" && $layer in {Metal4 Metal5}
-         && [llength $sources] == 1 && [dict exists $names [lindex $sources 0]] } {
-      incr count
-      puts "Outline marker on held trunk [lindex $sources 0] on $layer"
-    }
-  }
-  close $channel
-  return $count
+  puts "Signal pass violations: $violations"
+  return $violations
 }
