@@ -96,17 +96,22 @@ proc lift_dropped_guides { trunks } {
   return $lifted
 }
 
-# A held trunk is given to the router as routing blockages of its own
-# shapes, with the net marked special and its wire set aside for the
-# session, so the router can neither read it nor rewrite it. Held as a
-# routed wire without guides (up to run r09), a trunk was read back at the
-# layer's default width, and the router rewrote the trunks that reached the
-# partitions' clock pins: the wire put back after the pass was not the one
-# that the signal nets had been routed against, and signal wires lay
-# through a trunk's via stack and Metal5 segment (run r09). A blockage
-# keeps only the layer's own spacing, so the shapes on the layers of the
-# trunk rule are widened by the rule's spacing less the layer's minimum;
-# the other nets then keep the rule's spacing from the trunk.
+# A held trunk is given to the router in two forms that it can neither
+# rip up nor rewrite: its wire is replaced for the session by a copy that
+# the router reads as FIXED, and each segment and via of the wire is also a
+# routing blockage. The router skips a
+# net whose wire is FIXED when it writes the database, and a blockage is a
+# fixed shape. Held as a routed wire without guides (up to run r09), a
+# trunk was read back at the layer's default width, and the router rewrote
+# the trunks that reached the partitions' clock pins: the wire put back
+# after the pass was not the one that the signal nets had been routed
+# against, and signal wires lay through a trunk's via stack and Metal5
+# segment (run r09). Marking the held trunks special instead crashed the
+# router as it wrote access points (signal 11 in dbITerm::setAccessPoint,
+# runs r08 and r10). A blockage keeps only the layer's own spacing, so the
+# shapes on the layers of the trunk rule are widened by the rule's spacing
+# less the layer's minimum, and the other nets keep the rule's spacing from
+# the trunk.
 proc rule_spacing_bloat { net } {
   set bloat [dict create]
   set rule [$net getNonDefaultRule]
@@ -129,6 +134,9 @@ proc rule_spacing_bloat { net } {
   return $bloat
 }
 
+# Segments and vias of a wire, each via as its boxes on three layers. The
+# path iterator does not give the router's patch rectangles; they stay in
+# the held copy of the wire.
 proc wire_boxes { wire } {
   set boxes {}
   set paths [odb::dbWirePathItr]
@@ -158,6 +166,24 @@ proc wire_boxes { wire } {
   return $boxes
 }
 
+# The router reads a net as fixed when the first path of its wire is of
+# FIXED type. The copy opens with such a path, a rectangle on the first
+# segment of the wire, and goes on with every path of the wire as it is,
+# patches included.
+proc fixed_copy { net wire first } {
+  lassign $first layer x0 y0 x1 y1
+  set copy [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $copy
+  set cx [expr { ($x0 + $x1) / 2 }]
+  set cy [expr { ($y0 + $y1) / 2 }]
+  $encoder newPath $layer FIXED
+  $encoder addPoint $cx $cy
+  $encoder addRect [expr { $x0 - $cx }] [expr { $y0 - $cy }] [expr { $x1 - $cx }] [expr { $y1 - $cy }]
+  $encoder end
+  $copy append $wire
+}
+
 proc hold_trunks { nets } {
   set block [ord::get_db_block]
   set wires {}
@@ -178,8 +204,15 @@ proc hold_trunks { nets } {
       lappend blockages [odb::dbObstruction_create $block $layer [expr { $x0 - $extra }] \
         [expr { $y0 - $extra }] [expr { $x1 + $extra }] [expr { $y1 + $extra }]]
     }
+    set first {}
+    foreach box $boxes {
+      if { [[lindex $box 0] getType] == "ROUTING" } {
+        set first $box
+        break
+      }
+    }
     $wire detach
-    $net setSpecial
+    fixed_copy $net $wire $first
     lappend wires [list $net $wire]
   }
   return [list $wires $blockages]
@@ -189,10 +222,6 @@ proc release_trunks { hold } {
   lassign $hold wires blockages
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
-  }
-  foreach entry $wires {
-    lassign $entry net wire
-    $net clearSpecial
   }
   restore_trunk_wires $wires
 }
