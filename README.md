@@ -10,35 +10,26 @@ on IHP SG13G2 at 117.5 MHz on the long-life (aged) grade, as four hardened
 
 ![moose_tdl final layout](doc/img/moose_tdl_final.png)
 
-The top at the frozen outline after its ECO stage (run r07, database
+The top at the frozen outline after its ECO stage (run r10, database
 `9_final`): the four partitions in a row along the south edge, the top's
 logic and its routing in the 300 um band above them, and the monitor
 keep-out at the north-east corner. The routed partition is pictured in the
 specification, section 6.2. Pictures are written by `flow/image.tcl` and
 reduced with ImageMagick.
 
-**Status: not signed off.** The partition passes: run o09 (ECO of commit
-88fd5f8 on the routed partition of run o06, signed off at commit ca82215
-with `--record`) gives SIGNOFF PASS, with DRC, LVS, timing (setup
-+0.031 ns, hold +0.051 ns), electrical limits, IR, antenna, routing,
-equivalence and mutants among its checks; its trunk report lists no
-exception and its utilization is 51.4%. The top is not signed off: its last
-whole run (r07) was laid out on the views of the earlier partition of run
-o06 and fails setup by 0.781 ns (a hold delay cell on `tick`), routing, DRC
-and LVS (shorts between signal nets and held clock trunks at two places)
-and levels. The causes of its setup and routing misses are mended in the
-ECO and route scripts (commits 4fa94ba and 88fd5f8), and the partitions now
-sit on the top's Metal4 track grid (commit 3b4ba29), but the top was not
-laid out again to the end. On the o09 partition (run r09) its detailed
-route ended with no marker and the ECO's repairs gave setup +0.125 ns
-before and hold +0.056 ns after repair with no delay cell on `tick`; its
-route then stopped in a trunk session that found shorts and spacing
-errors between held trunks and signal nets beside the clock pins of
-`u_path2` and `u_path3`, which neither signal session had reported: the
-way trunks are held in a signal session hides some of their shapes near
-the partition clock pins.
-`make signoff` has not been run in one go, and release 1.0 is not made. Every listed miss and its cause
-are in `signoff/pending` and the run records.
+**Status: both levels pass sign-off, each in its own recorded run; the
+design is not released.** The partition: run o09 (ECO of commit 88fd5f8 on
+the routed partition of run o06, signed off at commit ca82215 with
+`--record`) gives SIGNOFF PASS, 28 checks; its release bars
+(`signoff run signoff/tdl_path.toml --release`) pass. The top: run r10
+(routed from run r09's global route with the route and ECO stages of
+commit 6044c40, on the o09 partition's views, signed off at commit ea8b173
+with `--record`) gives SIGNOFF PASS, 29 checks, DRC, LVS, routing, timing
+(setup +0.166 ns, hold +0.054 ns) and levels among them. The flat checks
+over both levels pass (run f04). What keeps the design from release 1.0:
+`make signoff` has not yet been run in one go from a clean checkout (the
+two passing layouts were each built in steps, in clones, at the commits
+named), so neither the README's figures nor a tag name a release commit.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
 under `rtl/`. The layout uses the outline that the frozen RTL's measured
@@ -50,26 +41,25 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 
 The table below compares the specification's targets with the measured
 figures. The partition's figures come from run o09 (commit 88fd5f8, signed
-off at ca82215), the top's from run r07 (commit 568e3ea, signed off at
-dda4e19) and the flat figures from run f03 (the o06 partition under the r07
-top; not repeated on o09). Every run is
-listed in `runs/runs.csv`, and each record named in the last column is in
-`runs/`.
+off at ca82215), the top's from run r10 (layout at commit 6044c40, signed
+off at ea8b173) and the flat figures from run f04 (the o09 partition under
+the r10 top). Every run is listed in `runs/runs.csv`, and each record named
+in the last column is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.031 ns (passes); moose_tdl -0.781 ns, `tick` to `u_commit` (missed) | o09, r07 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.051 ns; moose_tdl +0.051 ns | o09, r07 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o09 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o09 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.031 ns; moose_tdl +0.166 ns (both pass) | o09, r10 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.051 ns; moose_tdl +0.054 ns | o09, r10 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o09, r10 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o09, r10 |
 | Partition utilization | 52% (50% to 54%) | 51.4% of the core less macros and halos (`scripts/utilization.py`) | o09 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | o09, r07 |
-| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.528 ns at slow and 0.280 ns at fast over 7,296 sinks, insertion 4.315 ns (passes) | f03 |
-| Flat timing across the hierarchy | no negative slack | setup -0.857 ns in func (the top's `tick` miss), +4.491 ns in shift; hold +0.029 ns (`u_combiner.total`) | f03 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 383 trunk nets, no exception; moose_tdl: 132 trunk nets, no exception | o09, r07 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: every item passes, the worst SRAM input 0.248 ns at slow (was 0.6005 ns against the SRAM's 0.5952 ns in o08); moose_tdl: every item passes, port buffers included | o09, r07 |
-| Static IR drop | 1.25% per level | both levels pass | o09, r07 |
-| DRC, LVS, antennas | no violation | tdl_path clean (DRC 0 markers, LVS and routing pass); moose_tdl: antennas pass, DRC 10 markers (Metal4 and Metal5 spacing), routing check 20 markers and LVS 4 shorts, all at two places in the band (missed) | o09, r07 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | o09, r10 |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.485 ns at slow and 0.246 ns at fast over 7,296 sinks, insertion 4.232 ns (passes) | f04 |
+| Flat timing across the hierarchy | no negative slack | setup +0.061 ns in func (SRAM read in `u_path3`), +4.523 ns in shift; hold +0.031 ns (inside `u_path3`) | f04 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 383 trunk nets, no exception; moose_tdl: 130 trunk nets, no exception | o09, r10 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: every item passes, the worst SRAM input 0.248 ns at slow (was 0.6005 ns against the SRAM's 0.5952 ns in o08); moose_tdl: every item passes, port buffers included | o09, r10 |
+| Static IR drop | 1.25% per level | both levels pass (top 0.097%) | o09, r10 |
+| DRC, LVS, antennas | no violation | both levels clean (DRC 0 markers, LVS, routing and antenna checks pass) | o09, r10 |
 
 ## Closed and open
 
@@ -80,6 +70,11 @@ Closed:
   bars (`signoff run signoff/tdl_path.toml --release`, from the working
   checkout with the lock beside it, on o09's layout at commit d759b3b) give
   SIGNOFF PASS with 30 checks, lock and record among them.
+- The top `moose_tdl` at the frozen outline on the o09 partition: SIGNOFF
+  PASS in run r10 (29 checks, `--record`), its trunk report with no
+  exception over 130 trunk nets, and the flat checks over both levels
+  (run f04: setup +0.061 ns, hold +0.031 ns, skew 0.485 ns, insertion
+  4.232 ns).
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
   the integration notes (`doc/integration.rst`) and the design-review log
   (`doc/design_review.rst`, R1 to R16).
@@ -109,8 +104,15 @@ Closed:
   to 0.358 ns.
 - Trunks are detail-routed first, alone on Metal4 and Metal5, in a session of
   their own (`flow/route_trunks.tcl`), and the other nets around them with
-  the trunks held. The trunk reports list no exception over 383 partition
-  trunk nets (run o09) and 132 top trunk nets (run r07).
+  the trunks held: each routed trunk keeps, for the session, a copy of its
+  wire that the router reads as FIXED (it never rips up or rewrites such a
+  net) and is also given as routing blockages of its segments and vias,
+  widened on Metal4 and Metal5 by the rule's extra spacing (commit
+  6044c40, run r10). The earlier hold, a routed wire without guides, was
+  read at default width and rewritten by the router, which hid shorts
+  beside the partition clock pins (runs r07 to r09). The trunk reports list
+  no exception over 383 partition trunk nets (run o09) and 130 top trunk
+  nets (run r10).
 - The ECO stage repairs setup and the electrical limits with the slow corner
   alone, then hold and the electrical limits again with both corners loaded
   and a 0.1 ns setup margin, so that no hold buffer breaks setup at slow. It
@@ -121,11 +123,11 @@ Closed:
   ranges and the SDC after the parasitics, as sign-off times them (run
   e03): on run o06 its one-corner figures were setup +0.023 ns and hold
   +0.050 ns against sign-off's +0.0228 and +0.0503 ns; on o09 +0.031 and
-  +0.051 ns against sign-off's +0.0310 and +0.0513 ns. A marker against a held
-  trunk, a Recheck marker or a marker off Metal4 and Metal5 on one, or a
-  diode on a trunk, sends the trunk back to a trunk session of its own (run
-  e03 cleared e02's two shorts so), and passing trunks stay out of the
-  antenna repair. Delay cells are barred from its electrical repair, which
+  +0.051 ns against sign-off's +0.0310 and +0.0513 ns. A marker that names a
+  trunk or lies within 0.5 um of a held trunk's shapes, or a diode on a
+  trunk, sends the trunk back to a trunk session of its own (run e03
+  cleared e02's two shorts so), and passing trunks stay out of the antenna
+  repair. Delay cells are barred from its electrical repair, which
   works to a 25% margin, also against the SRAM pins' own limits (run o09),
   and tie cells far from their loads move to them (run o07).
 - The partition LEF opens its Metal4 obstruction beside the clock pin, where
@@ -146,66 +148,33 @@ Closed:
   check, each seen to fail on a bad input.
 
 Open:
-- The top (run r07) was laid out on the views of the o06 partition, not on
-  the passing partition of o09, so `levels` fails. Its setup fails by
-  0.781 ns: the ECO's hold session, with the fast corner alone, put a delay
-  cell (0.82 ns at slow) on `tick` to mend 23 ps of hold margin. The hold
-  session now loads both corners with a 0.1 ns setup margin (commit
-  4fa94ba); on the partition (o09) it gave the same hold and setup as
-  before, and at the top (r09) it put 4 hold buffers and no delay cell on
-  `tick`, but that ECO stopped before its final timing.
-- The top's routing check finds 20 markers and LVS 4 shorts (run r07),
-  between signal nets and held trunks in the band above partitions 2 and 3.
-  There the ECO's signal pass had left 14 Recheck markers (regions that the
-  router left unfinished when its 24 iterations ran out) and one Metal2
-  marker, each naming one held trunk, and `outline_artefacts` had counted
-  them apart as artefacts of the trunks' outline copies. Since commit
-  88fd5f8 only a one-trunk marker on Metal4 or Metal5 that is not a Recheck
-  counts apart, and the ECO hands any other trunk so named back to a trunk
-  session (at the top in r09: 21 Recheck markers on four trunks, handed
-  back; the trunk session then stopped on the shorts of the next item).
-  Holding the trunks as special wiring of
-  their exact shapes instead (commit 4fa94ba) crashed the detailed router
-  at both levels (signal 11 in `dbITerm::setAccessPoint` while it wrote
-  access points), so it was taken back (commit 085233c).
-- The top's detailed route hides shorts beside the partition clock pins
-  (runs r07, r08, r09). The signal sessions hold each routed trunk as an
-  outline copy (its wire read back at the layer's width with patches over
-  its Metal4 and Metal5 segments); near the partitions' clock pins, where
-  the trunks reach the pins with jogs, they route signal nets into shapes
-  of the trunks without a marker. In r09 a later trunk session, with every
-  net held, reported 6 shorts and 4 spacing errors there, at the places of
-  r07's sign-off shorts; two of them are signal wires laid straight through
-  a trunk's via stack and through a trunk's Metal5 segment, so the signal
-  sessions did not see those trunk shapes at all. Holding the trunks as special wiring of their
-  exact shapes (commit 4fa94ba) crashed the router (signal 11 in
-  `dbITerm::setAccessPoint`) and was taken back. In r08 (pins 0.04 to
-  0.28 um off the top's Metal4 tracks) the signal session kept a spacing
-  marker of a trunk with itself at a clock pin and stalled; with the pins
-  on the track grid (r09) it settled, but 3 of the 4 trunks still reach
-  their pins with a jog. Next: find the shapes that the outline copy
-  misses, land the trunks straight on the pins, and stop the stage on a
-  trunk session's check after each signal pass.
+- `make signoff` (both levels from a clean checkout, both sign-off runs and
+  the own checks) has not been run in one go, and release 1.0 is not made.
+  The passing layouts were built in steps in clones: the partition o09 is
+  an ECO (commit 88fd5f8) on the route of run o06, made in a copy of o06's
+  build folder, with the route stage's trunk hold of that time (a routed
+  wire without guides); the top r10 was routed from r09's global route
+  (commit 3b4ba29, whose stages up to global route equal those of 6044c40).
+  A run of `make signoff` from a clean clone of commit 6044c40 was started
+  in this period but could not end within it.
 - The top's guides are not applied (runs n02, n03). The register file's
   region stopped the resizer (RSZ-2008: its registers piled up at the
   region's corners); the first combiner level's regions placed, but the
   global router's detours round them left setup at -1.63 ns after repair;
   the output stage's region overflowed the band. The register file lies by
   the APB pins unguided.
-- `make signoff` (both levels from a clean checkout, both sign-off runs and
-  the own checks) has not been run in one go, and release 1.0 is not made.
-  The stages of runs o06, o07, o08 and r07 were run in order in clean
-  clones; the partition's route stage was restarted once with a changed
-  trunk session, and the ECOs of o07, o08 and o09 ran in copies of o06's
-  build folder up to `8_route`.
+- Three of the four top trunks reach their partition clock pin with a short
+  Metal4 jog from the next track (runs r09 and r10); sign-off's DRC, LVS
+  and routing checks pass with them.
 - The kit has no SRAM view at -40 C: its `fast_1p32V_m55C` view stands in
   for the corner `fast_1p32V_m40C` at both levels.
 - Mutant survivors that are argued equivalent in the design review:
   `apply_pending` never reset in `tdl_path`, `cfg_apply` stuck at 1 in a
   profile load, and `u_commit.load` inverted for the ramp field (equivalent
   in functional mode only).
-- The partition's hand-off views and abstract check were built on the o09
-  layout (run o09: the check passed the clean views and failed every damaged copy); the top's were not built on a final layout.
+- `duplicates`: `flow/cts.tcl` and `flow/cts_top.tcl` still repeat their
+  session set-up lines (their tree queries are shared); left, since a change
+  reruns both clock-tree stages.
 
 ## Building and testing
 
