@@ -420,11 +420,14 @@ the layout gives 2.302 to 2.749 ns, 1.355 to 1.657 ns and 0.934 to
 the model gives for both, so hold at the chip's inputs fed by the partition
 is read optimistically by up to that much.
 
-12 Not signed off
-=================
+12 Sign-off status
+==================
 
-The partition ``tdl_path`` is signed off (run o09, SIGNOFF PASS). The top
-``moose_tdl`` is not: the failing items of its last sign-off run stand in
-``signoff/pending`` with their figures and causes, and the README lists
-what is closed and what is open, with the run that gave each figure.
-Views built from the top's layout carry its misses with them.
+Both levels pass sign-off, each in its own recorded run: the partition
+``tdl_path`` in run o09 and the top ``moose_tdl`` in run r10 (on the o09
+partition's views), and the flat timing and clock checks over both levels
+pass (run f04: setup +0.061 ns, hold +0.031 ns, clock skew 0.485 ns,
+insertion 4.232 ns at slow aged). The release is not made: the two
+layouts were built in steps, and ``make signoff`` has not yet rebuilt both
+levels in one go from a clean checkout. The README lists what is closed
+and what is open, with the run that gave each figure.
