@@ -285,10 +285,18 @@ layouts:
 	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(SIGNOFF_THREADS) gds views
 	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(SIGNOFF_THREADS) PARTITION_STAGE=views gds
 
+# The partition's sign-off runs while the top is laid out (its log goes to
+# build/signoff_tdl_path.log and is printed when it ends); the top's waits
+# for it, since its levels check reads the partition's run.
 .PHONY: signoff-steps
-signoff-steps: layouts
+signoff-steps:
+	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(SIGNOFF_THREADS) gds views
 	status=0; \
-	signoff run signoff/tdl_path.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/tdl_path.toml -j $(SIGNOFF_JOBS) --record > build/signoff_tdl_path.log 2>&1 & \
+	partition=$$!; \
+	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(SIGNOFF_THREADS) PARTITION_STAGE=views gds || status=1; \
+	wait $$partition || status=1; \
+	cat build/signoff_tdl_path.log; \
 	signoff run signoff/moose_tdl.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
