@@ -204,7 +204,9 @@ stage is redone when the content of its sources or settings changes.
 
     make signoff
 
-builds both levels to GDS, runs `signoff run --record` on each, then the own checks:
+builds both levels to GDS and runs `signoff run --record` on each (the
+partition's while the top is laid out; the top's after it, since its
+`levels` check reads the partition's run), then the own checks:
 four-state and scan shift simulation, the trunk report, flat timing and flat
 clock skew and insertion (`make flat-timing flat-clock`, on the netlists and
 parasitics of the two sign-off runs), partition utilization, the
