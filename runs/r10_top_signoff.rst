@@ -105,7 +105,26 @@ in the SRAMs).
 parasitics of the two sign-off runs (o09 partition, r10 top), after the
 recorded sign-off run (record f04_flat_checks.rst).
 
-5. Open
+5. Release bars
+===============
+
+``signoff run signoff/moose_tdl.toml --release -j 6 --out ...`` was run
+from the working checkout (the locked limits beside it, ``build`` linked
+to this run's build folder) at commit b2945f5: SIGNOFF PASS, 31 checks,
+lock and record among them (rebuilt, frozen and faults not applicable).
+While it ran, a ``make -n signoff-steps`` in the same checkout started the
+partition's own ``signoff run --record`` (make runs a recipe line that
+calls ``$(MAKE)`` even under ``-n``, and that line also held the sign-off
+command); it replaced the copy of o09's recorded run in the build folder
+with a new run of the same layout, which passed and was then stopped in
+the top's dry run. The partition's folder was restored from o09's release
+run, and the top's release run was made again, started at commit b2945f5
+with a clean tree (commit 46b1ae4, which changes the Makefile's sign-off
+recipe alone, was made while it ran): SIGNOFF PASS, 31 checks.
+These release runs judge the layouts of runs o09 and r10; release 1.0
+is not made (see the README).
+
+6. Open
 =======
 
 * The trunk session of the route stage is unchanged, and 3 of the 4 trunks

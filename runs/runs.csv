@@ -51,3 +51,4 @@ r08,2026-12-21,88fd5f8,moose_tdl,route,not run,not run,not run,not run,not run,n
 r09,2026-12-21,3b4ba29,moose_tdl,eco (stopped in its trunk session),0.125,0.000,0.056,0,not run,not measured
 r10,2026-12-21,6044c40,moose_tdl,signoff,0.166,0.000,0.054,0,0,290549
 f04,2026-12-21,ea8b173,both,flat checks,0.061,0.000,0.031,not run,not run,not measured
+g01,2026-12-21,6044c40,tdl_path,make signoff (stopped in the partition's ECO signal pass),0.075,0.000,-0.245,0,not run,not measured

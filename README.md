@@ -155,8 +155,16 @@ Open:
   build folder, with the route stage's trunk hold of that time (a routed
   wire without guides); the top r10 was routed from r09's global route
   (commit 3b4ba29, whose stages up to global route equal those of 6044c40).
-  A run of `make signoff` from a clean clone of commit 6044c40 was started
-  in this period but could not end within it.
+  A run of `make signoff` from a clean clone of commit 6044c40 (run g01)
+  routed the partition afresh (the route stage converged in seven
+  iterations) but its ECO's signal pass stalled: one worker of its fifth
+  iteration ran on one thread for over 1 h 40 min in a congested area at
+  the mouth of the pin channel between `u_bank2` and `u_bank3`, and the
+  run was stopped. The stall must be mended before `make signoff` can run
+  in one go.
+- Release bars: `signoff run --release` passes at both levels on the
+  layouts of o09 (commit d759b3b) and r10 (commit b2945f5), but release 1.0
+  needs the one-go run above, and no tag is made.
 - The top's guides are not applied (runs n02, n03). The register file's
   region stopped the resizer (RSZ-2008: its registers piled up at the
   region's corners); the first combiner level's regions placed, but the
