@@ -29,8 +29,9 @@ ECO, hold          61       20 endpoints, 19 hold buffers; 330 of 26,002 nets
 ECO trunk session  1        every trunk kept its wire
 ECO signal pass    stopped  380 held trunks as 16,439 blockages; markers 2,527,
                             488, 391, 100; the fifth iteration then ran on one
-                            thread from 11:55 until the run was stopped at the
-                            end of this working period (over 1 h 40 min)
+                            thread from 11:55 to about 13:50 (5 markers), and
+                            the later iterations went on at 2 markers each
+                            until the run was stopped
 =================  =======  ======================================================
 
 With the trunks held as FIXED wires and blockages, the partition's route
@@ -47,13 +48,24 @@ one area, x = 706 to 754 um and y = 707 to 850 um: east of the SRAM
 macros' edge (x = 695 um), at the mouth of the pin channel between
 ``u_bank2`` and ``u_bank3``, among ``u_crossbar``, ``bank_capture`` and
 channel-driver nets, with signal wires laid over the partition's Metal4
-``VDD`` straps. No marker names a held trunk or a blockage. The area is
-congested for the ECO's reroute; why its worker does not end was not
-found.
+``VDD`` straps. No marker names a held trunk or a blockage.
+
+Two probes then ran the pass on the same input side by side (6 threads
+each), one with the trunk hold of commit 6044c40 and one with the hold of
+the commit before 68dd62d (a routed wire without guides, which the router
+may rewrite). The first gave the same 2,527, 488, 391 and 100 markers and
+its fifth iteration again ran on one thread, holding 4.1 GB, for as long as
+it was watched (over 5 minutes); the second gave 2,756, 565, 474, 142 and
+48 markers, its fifth iteration taking 3 minutes. Eighteen trunk nets have
+shapes within x = 700 to 760 um and y = 700 to 860 um (read from the ECO's
+input): vertical Metal4 trunks to the channel's clock gates and SRAM clock
+buffers and horizontal Metal5 trunks along it. Held fixed, and widened by
+the rule's spacing, they leave the channel mouth's Metal4 and Metal5 too
+little room for the ECO's reroute, which the earlier hold made by letting
+the router move trunks (the way that hid shorts at the top, run r09).
 
 Open: the ECO's signal pass on a freshly routed partition must end before
-``make signoff`` can run in one go. Next: read the congestion of that area
-at global route and after the ECO's repairs (which of the ECO's buffers and
-rerouted nets lie there), and keep the ECO's reroute out of the stall, for
-example by holding the region's untouched nets or by placing the ECO's
-buffers away from the channel mouth.
+``make signoff`` can run in one go. Next: spread the trunks that meet at
+that channel mouth (the clock tree's gates and their trunks), or route the
+ECO's nets there before the trunks are held, and keep the check that a
+held trunk is never rewritten.
