@@ -158,10 +158,11 @@ Open:
   A run of `make signoff` from a clean clone of commit 6044c40 (run g01)
   routed the partition afresh (the route stage converged in seven
   iterations) but its ECO's signal pass stalled: one worker of its fifth
-  iteration ran on one thread for over 1 h 40 min in a congested area at
-  the mouth of the pin channel between `u_bank2` and `u_bank3`, and the
-  run was stopped. The stall must be mended before `make signoff` can run
-  in one go.
+  iteration ran on one thread for about two hours at the mouth of the pin
+  channel between `u_bank2` and `u_bank3`, where eighteen held trunks meet
+  (probes: with the earlier hold, which let the router move trunks, that
+  iteration took 3 minutes), and the run was stopped before the top. The
+  stall must be mended before `make signoff` can run in one go.
 - Release bars: `signoff run --release` passes at both levels on the
   layouts of o09 (commit d759b3b) and r10 (commit b2945f5), but release 1.0
   needs the one-go run above, and no tag is made.
