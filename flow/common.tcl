@@ -38,6 +38,25 @@ proc load_stage { odb } {
   read_libs slow_1p08V_125C_aged
 }
 
+# The two corners that the stages time, by their sign-off names
+set slow slow_1p08V_125C_aged
+set fast fast_1p32V_m40C
+
+# A stage's database with the views of the given corners, the cell rules and
+# the layer parasitics; the caller reads the constraints
+proc load_corner_session { odb corners } {
+  global corner_libs
+  read_db $odb
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_cell_rules
+  set_parasitics
+}
+
 # ------------------------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------------------------

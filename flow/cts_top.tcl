@@ -4,9 +4,6 @@
 
 source flow/common.tcl
 
-set slow slow_1p08V_125C_aged
-set fast fast_1p32V_m40C
-
 # ------------------------------------------------------------------------------
 # Partition clock latency
 # ------------------------------------------------------------------------------
@@ -138,15 +135,7 @@ foreach corner [list $slow $fast] {
     [internal_latency $corner mean] [expr { $fold_views ? ", folded into the clocked arcs" : "" }]]
 }
 
-read_db $out/5_scan.odb
-define_corners $slow $fast
-foreach corner [list $slow $fast] {
-  foreach lib [dict get $corner_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-}
-set_cell_rules
-set_parasitics
+load_corner_session $out/5_scan.odb [list $slow $fast]
 read_constraints $::env(SDC_FILE)
 
 set block [ord::get_db_block]

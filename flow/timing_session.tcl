@@ -4,9 +4,6 @@
 
 source flow/common.tcl
 
-set slow slow_1p08V_125C_aged
-set fast fast_1p32V_m40C
-
 # Both corners by default. The ECO loads one corner a session, as sign-off
 # times each corner: the SDC's reference pin for the port budgets
 # (at_mean_arrival) is then chosen at that corner alone; with both corners
@@ -16,15 +13,7 @@ proc load_timing_session { odb { corners {} } } {
   if { $corners == {} } {
     set corners [list $slow $fast]
   }
-  read_db $odb
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach lib [dict get $corner_libs $corner] {
-      read_liberty -corner $corner $lib
-    }
-  }
-  set_cell_rules
-  set_parasitics
+  load_corner_session $odb $corners
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
