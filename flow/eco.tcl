@@ -159,6 +159,65 @@ if { $step == "setup" } {
   repair_electrical
 }
 
+# The mouths of the SRAM pin channels, where the channel's held clock trunks
+# fan out into the east column, leave the ECO's reroute too little room: in
+# run g01 the ECO put four new or resized buffers (two sg13g2_buf_8) east of
+# the macros' edge at the bank2/bank3 channel, its signal pass gathered its
+# last 100 markers round them, and one router worker did not end. A cell
+# that the repair added, resized or moved within a mouth moves to the
+# mouth's nearest edge other than the macros', and the mouths are blocked
+# while the cells are legalized. ECO_MOUTH gives the mouth's depth east of
+# the macros and its reach north and south of the channel, in um (the
+# level's settings derive them). Returns the blockages, which the caller
+# removes after legalization.
+proc clear_channel_mouths { cells_before } {
+  set blockages {}
+  if { ![info exists ::env(ECO_MOUTH)] } {
+    return $blockages
+  }
+  set block [ord::get_db_block]
+  lassign $::env(ECO_MOUTH) depth reach
+  set depth [expr { round($depth * [$block getDbUnitsPerMicron]) }]
+  set reach [expr { round($reach * [$block getDbUnitsPerMicron]) }]
+  # The SRAMs from south to north; each pair faces across a pin channel
+  set srams [lsort -command { apply { { a b } { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } } } } \
+    [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? $inst : [continue] } }]]
+  foreach { lower upper } $srams {
+    set edge [expr { max([[$lower getBBox] xMax], [[$upper getBBox] xMax]) }]
+    set box [list $edge [expr { [[$lower getBBox] yMax] - $reach }] [expr { $edge + $depth }] \
+      [expr { [[$upper getBBox] yMin] + $reach }]]
+    puts "ECO mouth keep-out: $box"
+    lappend blockages [odb::dbBlockage_create $block {*}$box]
+    lassign $box mx0 my0 mx1 my1
+    set moved_out 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $cells_before $name]
+           && [lrange [dict get $cells_before $name] 0 1] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+        continue
+      }
+      set cell [$inst getBBox]
+      if { [$cell xMax] <= $mx0 || [$cell xMin] >= $mx1 || [$cell yMax] <= $my0 || [$cell yMin] >= $my1 } {
+        continue
+      }
+      set to_east  [expr { $mx1 - [$cell xMin] }]
+      set to_north [expr { $my1 - [$cell yMin] }]
+      set to_south [expr { [$cell yMax] - $my0 }]
+      lassign [$inst getLocation] x y
+      if { $to_east <= $to_north && $to_east <= $to_south } {
+        $inst setLocation $mx1 $y
+      } elseif { $to_north <= $to_south } {
+        $inst setLocation $x $my1
+      } else {
+        $inst setLocation $x [expr { $my0 - [$cell getDY] }]
+      }
+      incr moved_out
+    }
+    puts "ECO cells moved out of the mouth: $moved_out"
+  }
+  return $blockages
+}
+
 # A buffer moved off the banks can leave a long net into it, which the
 # repair did not see: a buf_1 drove the moved place9716 over 780 um at
 # 1.18 ns (run o07). A weaker buffer that now drives a moved cell more than
@@ -211,8 +270,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set mouth_blockages [clear_channel_mouths $cells_before]
 join_fence_groups
 detailed_placement
+foreach blockage $mouth_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -76,6 +76,13 @@ export MAX_ROUTING_LAYER = Metal5
 # band, and Metal2 carries a third of its tracks.
 LAYER_ADJUSTMENTS        = Metal2 0.35 Metal3 0.35 Metal4 0.1 Metal5 0.1
 
+# Mouths of the SRAM pin channels that the ECO keeps its new cells out of:
+# 65 um east of the macros' edge and 45 um north and south of the channel,
+# the area in which the channel's held trunks fan out into the east column
+# (eighteen trunk nets within x = 700 to 760 um and y = 700 to 860 um at the
+# bank2/bank3 channel, 749 to 820 um, in run g01).
+export ECO_MOUTH         = 65 45
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
