@@ -52,3 +52,5 @@ r09,2026-12-21,3b4ba29,moose_tdl,eco (stopped in its trunk session),0.125,0.000,
 r10,2026-12-21,6044c40,moose_tdl,signoff,0.166,0.000,0.054,0,0,290549
 f04,2026-12-21,ea8b173,both,flat checks,0.061,0.000,0.031,not run,not run,not measured
 g01,2026-12-21,6044c40,tdl_path,make signoff (stopped in the partition's ECO signal pass),0.075,0.000,-0.245,0,not run,not measured
+g02,2026-12-21,a717d7c,tdl_path,make signoff (stopped in the partition's ECO signal pass),0.075,0.000,-0.245,0,not run,not measured
+e08,2026-12-21,a717d7c with the mouth keep-out of e005b6a,tdl_path,eco,0.021,0.000,0.049,0,not run,not measured

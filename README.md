@@ -129,7 +129,9 @@ Closed:
   cleared e02's two shorts so), and passing trunks stay out of the antenna
   repair. Delay cells are barred from its electrical repair, which
   works to a 25% margin, also against the SRAM pins' own limits (run o09),
-  and tie cells far from their loads move to them (run o07).
+  and tie cells far from their loads move to them (run o07). The cells
+  that it adds, resizes or moves keep out of the SRAM pin channels' mouths,
+  where the held trunks fan out into the east column (run g02).
 - The partition LEF opens its Metal4 obstruction beside the clock pin, where
   the top's double-width trunk lands (the top's trial route had 8 unrepairable
   spacing errors there).
@@ -149,20 +151,21 @@ Closed:
 
 Open:
 - `make signoff` (both levels from a clean checkout, both sign-off runs and
-  the own checks) has not been run in one go, and release 1.0 is not made.
-  The passing layouts were built in steps in clones: the partition o09 is
-  an ECO (commit 88fd5f8) on the route of run o06, made in a copy of o06's
-  build folder, with the route stage's trunk hold of that time (a routed
-  wire without guides); the top r10 was routed from r09's global route
-  (commit 3b4ba29, whose stages up to global route equal those of 6044c40).
-  A run of `make signoff` from a clean clone of commit 6044c40 (run g01)
-  routed the partition afresh (the route stage converged in seven
-  iterations) but its ECO's signal pass stalled: one worker of its fifth
-  iteration ran on one thread for about two hours at the mouth of the pin
-  channel between `u_bank2` and `u_bank3`, where eighteen held trunks meet
-  (probes: with the earlier hold, which let the router move trunks, that
-  iteration took 3 minutes), and the run was stopped before the top. The
-  stall must be mended before `make signoff` can run in one go.
+  the own checks) has not yet been run to its end in one go, and release
+  1.0 is not made. The passing layouts were built in steps in clones: the
+  partition o09 is an ECO (commit 88fd5f8) on the route of run o06, made in
+  a copy of o06's build folder, with the route stage's trunk hold of that
+  time (a routed wire without guides); the top r10 was routed from r09's
+  global route (commit 3b4ba29, whose stages up to global route equal those
+  of 6044c40). Runs g01 and g02 of `make signoff` (commits 6044c40 and
+  a717d7c) stalled in the partition ECO's signal pass: its first iteration
+  with at most 100 markers, all at the mouth of the pin channel between
+  `u_bank2` and `u_bank3`, where the ECO had put new and resized buffers
+  among eighteen held trunks, ran on one thread without end. Since commit
+  e005b6a the ECO keeps its cells out of the channel mouths (run g02): the
+  same stage then converged (run e08: 0 markers after 20 iterations, setup
+  +0.021 ns and hold +0.049 ns in its own timing). Run g03, `make signoff`
+  from a clean clone of e005b6a, is the one-go run.
 - Release bars: `signoff run --release` passes at both levels on the
   layouts of o09 (commit d759b3b) and r10 (commit b2945f5), but release 1.0
   needs the one-go run above, and no tag is made.
@@ -181,10 +184,6 @@ Open:
   `apply_pending` never reset in `tdl_path`, `cfg_apply` stuck at 1 in a
   profile load, and `u_commit.load` inverted for the ramp field (equivalent
   in functional mode only).
-- `duplicates`: `flow/cts.tcl` and `flow/cts_top.tcl` still repeat their
-  session set-up lines (their tree queries are shared); left, since a change
-  reruns both clock-tree stages.
-
 ## Building and testing
 
 The test command is
@@ -198,8 +197,8 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 14 minutes in a clean clone with an empty HOME (commit d31bdb9), while
-layout and sign-off runs shared the machine.
+took 8 minutes 21 seconds in a clean clone with an empty HOME (commit
+a717d7c, `.ci/run`), while a layout run shared the machine.
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
