@@ -18,6 +18,7 @@ set passes   [expr { [info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PA
 use_nominal_fast_view $fast
 load_timing_session $route_in
 set block [ord::get_db_block]
+puts "Guides cut at gcell lines: [cut_guides_at_gcells]"
 
 # Nets of the signal pass's remaining markers, trunks left out
 proc marker_nets { report } {

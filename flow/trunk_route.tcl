@@ -39,6 +39,64 @@ proc give_guides { records } {
   }
 }
 
+# The router's first iteration with at most 100 markers is a "guides tiles"
+# iteration: each worker is a global-route guide of a net in a marker, and
+# guides of one direction that touch are merged into one box. A guide is a
+# whole straight run of the global route, up to 835 um on the partition,
+# so markers gathered at a channel mouth gave one worker along the east
+# column that ran on one thread for hours (runs g01, g02 and g03). Each
+# guide is cut at the gcell lines into pieces one gcell long, which cover
+# the same area, so that such a worker holds only the gcells round the
+# markers. Returns the number of guides cut.
+proc cut_guides_at_gcells { } {
+  set block [ord::get_db_block]
+  set grid  [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set cut 0
+  foreach net [$block getNets] {
+    set records {}
+    set changed 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      set flags [list [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      set layers [list [$guide getLayer] [$guide getViaLayer]]
+      if { $x1 - $x0 >= $y1 - $y0 } {
+        set lines [lmap x $xs { expr { $x > $x0 && $x < $x1 ? $x : [continue] } }]
+        set edges [concat $x0 $lines $x1]
+        for { set i 1 } { $i < [llength $edges] } { incr i } {
+          lappend records [list {*}$layers [lindex $edges [expr { $i - 1 }]] $y0 [lindex $edges $i] $y1 {*}$flags]
+        }
+      } else {
+        set lines [lmap y $ys { expr { $y > $y0 && $y < $y1 ? $y : [continue] } }]
+        set edges [concat $y0 $lines $y1]
+        for { set i 1 } { $i < [llength $edges] } { incr i } {
+          lappend records [list {*}$layers $x0 [lindex $edges [expr { $i - 1 }]] $x1 [lindex $edges $i] {*}$flags]
+        }
+      }
+      if { [llength $lines] > 0 } {
+        set changed 1
+        incr cut
+      }
+    }
+    if { !$changed } {
+      continue
+    }
+    $net clearGuides
+    foreach record $records {
+      lassign $record layer via_layer x0 y0 x1 y1 congested to_term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+    }
+  }
+  return $cut
+}
+
 # The global router drops the rule of a congested trunk (GRT-0273) and then
 # guides it on Metal2 and Metal3 alone. Such a trunk gets every guide box on
 # each layer from Metal2 to the top clock layer as well, so the trunk pass can
