@@ -54,3 +54,4 @@ f04,2026-12-21,ea8b173,both,flat checks,0.061,0.000,0.031,not run,not run,not me
 g01,2026-12-21,6044c40,tdl_path,make signoff (stopped in the partition's ECO signal pass),0.075,0.000,-0.245,0,not run,not measured
 g02,2026-12-21,a717d7c,tdl_path,make signoff (stopped in the partition's ECO signal pass),0.075,0.000,-0.245,0,not run,not measured
 e08,2026-12-21,a717d7c with the mouth keep-out of e005b6a,tdl_path,eco,0.021,0.000,0.049,0,not run,not measured
+g03,2026-12-21,e005b6a,tdl_path,make signoff (stopped in the partition's ECO signal pass),0.075,0.000,-0.245,0,not run,not measured
