@@ -17,11 +17,12 @@ difference found between them, and every later stage differed: the route stage's
 session gave 11,481, 5,182, 4,127, 239, 2, 1, 1 and 0 markers (g02: 11,671,
 5,109, 4,327, 266, 2, 2, 0). A run at a fixed thread count therefore does
 not repeat the layout of an earlier one, and run e08's convergence could
-not carry over to g03. Four further syntheses of commit 41d8a4e, in two
-clones, at 8 threads and at 1 thread (``YOSYS_MAX_THREADS`` and
-``read_slang -j`` follow ``THREADS``), and with the address-space
-randomization off (``setarch x86_64 -R``), one after the other, gave four
-netlists of the same cells with different numbers again. The cause is not
+not carry over to g03. Six further syntheses of commit 41d8a4e, in two
+clones side by side, ran in pairs: at 1 thread (``YOSYS_MAX_THREADS`` and
+``read_slang -j`` follow ``THREADS``), at 8 threads with the address-space
+randomization off (``setarch x86_64 -R``), and at 1 thread with it off,
+one after the other. Each pair gave two netlists of the same cells with
+different numbers. The cause is not
 found, and it is listed as open.
 
 2. The stall, again
