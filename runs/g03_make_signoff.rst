@@ -22,8 +22,9 @@ clones side by side, ran in pairs: at 1 thread (``YOSYS_MAX_THREADS`` and
 ``read_slang -j`` follow ``THREADS``), at 8 threads with the address-space
 randomization off (``setarch x86_64 -R``), and at 1 thread with it off,
 one after the other. Each pair gave two netlists of the same cells with
-different numbers. The cause is not
-found, and it is listed as open.
+different numbers. Five syntheses in one clone, one after the other at 8
+threads, gave two variants (four of one, one of the other). The cause is
+not found, and it is listed as open.
 
 2. The stall, again
 ===================
