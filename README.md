@@ -157,15 +157,23 @@ Open:
   a copy of o06's build folder, with the route stage's trunk hold of that
   time (a routed wire without guides); the top r10 was routed from r09's
   global route (commit 3b4ba29, whose stages up to global route equal those
-  of 6044c40). Runs g01 and g02 of `make signoff` (commits 6044c40 and
-  a717d7c) stalled in the partition ECO's signal pass: its first iteration
-  with at most 100 markers, all at the mouth of the pin channel between
-  `u_bank2` and `u_bank3`, where the ECO had put new and resized buffers
-  among eighteen held trunks, ran on one thread without end. Since commit
-  e005b6a the ECO keeps its cells out of the channel mouths (run g02): the
-  same stage then converged (run e08: 0 markers after 20 iterations, setup
-  +0.021 ns and hold +0.049 ns in its own timing). Run g03, `make signoff`
-  from a clean clone of e005b6a, is the one-go run.
+  of 6044c40). Runs g01, g02 and g03 of `make signoff` (commits 6044c40,
+  a717d7c and e005b6a) stalled in the partition ECO's signal pass: the
+  router's first iteration with at most 100 markers, a "guides tiles"
+  iteration, made one worker of the merged global-route guides along the
+  east column, which ran on one thread without end. Since commit e005b6a
+  the ECO keeps its cells out of the SRAM pin channels' mouths, where its
+  new buffers had gathered the markers (run g02; run e08 then converged),
+  and since commit 41d8a4e it cuts the guides at the gcell lines before its
+  signal pass (run g03: the pass that had stalled on g03's ECO input ended
+  with no marker in 15 minutes). Run g04, `make signoff
+  SIGNOFF_THREADS=10` from a clean clone of 41d8a4e, is the one-go run.
+- Synthesis does not repeat exactly: syntheses of one commit give the same
+  cells but different internal net numbers in `u_gain` (run g03: two
+  variants in five runs in one clone, at 1 or 8 threads, with or without
+  address randomization), and every later stage differs with them, so a
+  run does not repeat an earlier layout at a fixed thread count. The cause
+  is not found.
 - Release bars: `signoff run --release` passes at both levels on the
   layouts of o09 (commit d759b3b) and r10 (commit b2945f5), but release 1.0
   needs the one-go run above, and no tag is made.
