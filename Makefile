@@ -54,6 +54,16 @@ include flow/$(LEVEL).mk
 include flow/route.mk
 include flow/checks.mk
 
+# A level's settings are exported to its stage scripts, so a make of the
+# other level started from a recipe would inherit them: run g04's top took
+# the partition's routed clock balance (ROUTED_BALANCE_WINDOW), which read
+# the partitions' clock pins as sinks and delayed them by 1.3 ns, and its
+# layer adjustments. Every make of a level therefore starts without the
+# settings that the level files name.
+LEVEL_SETTINGS := $(sort $(shell sed -n -E 's/^(export[[:space:]]+)?([A-Z][A-Z0-9_]*)[[:space:]]*[:?+]?=.*/\2/p' \
+                    flow/tdl_path.mk flow/moose_tdl.mk flow/route.mk))
+LEVEL_MAKE = env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE)
+
 CTS_SCRIPT ?= flow/cts.tcl
 
 # The level's own RTL, as its design file lists it, decides its stamp
@@ -161,7 +171,7 @@ clean:
 # A partition's views are made by its own run of this file
 ifneq ($(BLOCK_VIEWS),)
 $(BLOCK_VIEWS) &: FORCE
-	$(MAKE) --no-print-directory LEVEL=$(BLOCK_LEVEL) OUT=build/flow/$(BLOCK_LEVEL) $(PARTITION_STAGE)
+	$(LEVEL_MAKE) --no-print-directory LEVEL=$(BLOCK_LEVEL) OUT=build/flow/$(BLOCK_LEVEL) $(PARTITION_STAGE)
 endif
 
 FORCE:
@@ -255,7 +265,7 @@ openroad-script:
 
 STAGES = grade synth floorplan pdn place abstract image congestion clean
 $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))):
-	$(MAKE) --no-print-directory LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+	$(LEVEL_MAKE) --no-print-directory LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
 
 # ------------------------------------------------------------------------------
 # Both levels through placement, with their pictures
@@ -263,8 +273,8 @@ $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))):
 
 .PHONY: flow
 flow:
-	$(MAKE) --no-print-directory LEVEL=tdl_path place image abstract
-	$(MAKE) --no-print-directory LEVEL=moose_tdl place image
+	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path place image abstract
+	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl place image
 
 # ------------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the command and the own checks
@@ -282,19 +292,19 @@ signoff:
 	@echo "make signoff: $$(cat build/signoff_wall.txt)"
 
 layouts:
-	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(SIGNOFF_THREADS) gds views
-	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(SIGNOFF_THREADS) PARTITION_STAGE=views gds
+	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(SIGNOFF_THREADS) gds views
+	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(SIGNOFF_THREADS) PARTITION_STAGE=views gds
 
 # The partition's sign-off runs while the top is laid out (its log goes to
 # build/signoff_tdl_path.log and is printed when it ends); the top's waits
 # for it, since its levels check reads the partition's run.
 .PHONY: signoff-steps
 signoff-steps:
-	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(SIGNOFF_THREADS) gds views
+	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(SIGNOFF_THREADS) gds views
 	status=0; \
 	signoff run signoff/tdl_path.toml -j $(SIGNOFF_JOBS) --record > build/signoff_tdl_path.log 2>&1 & \
 	partition=$$!; \
-	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(SIGNOFF_THREADS) PARTITION_STAGE=views gds || status=1; \
+	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(SIGNOFF_THREADS) PARTITION_STAGE=views gds || status=1; \
 	wait $$partition || status=1; \
 	cat build/signoff_tdl_path.log; \
 	signoff run signoff/moose_tdl.toml -j $(SIGNOFF_JOBS) --record || status=1; \
@@ -302,10 +312,10 @@ signoff-steps:
 	exit $$status
 
 own-checks: test-four-state trunks flat-timing flat-clock utilization test-checks
-	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=4 scan-sim
-	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=4 PARTITION_STAGE=views scan-sim
-	$(MAKE) --no-print-directory LEVEL=tdl_path handoff abstract-check test-abstract-check
-	$(MAKE) --no-print-directory LEVEL=moose_tdl handoff
+	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path THREADS=4 scan-sim
+	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl THREADS=4 PARTITION_STAGE=views scan-sim
+	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path handoff abstract-check test-abstract-check
+	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl handoff
 
 # Trunk segments of the routed trees, with the global router's dropped rules
 trunks:
@@ -319,9 +329,22 @@ trunks:
 # Continuous integration: the partition through global placement
 # ------------------------------------------------------------------------------
 
+# A make of the other level inherits none of this level's settings through
+# LEVEL_MAKE; a plain make, the bad input, must be seen to pass them on.
+.PHONY: test-level-env level-env-show
+test-level-env:
+	@$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl level-env-show | grep -qx 'ROUTED_BALANCE_WINDOW= ECO_MOUTH='
+	@echo "level settings: none inherited through LEVEL_MAKE"
+	@seen=$$($(MAKE) --no-print-directory LEVEL=moose_tdl level-env-show) && test -n "$$seen" \
+	  && ! echo "$$seen" | grep -qx 'ROUTED_BALANCE_WINDOW= ECO_MOUTH='
+	@echo "level settings: a plain make passes them on, as the check must see"
+
+level-env-show:
+	@echo "ROUTED_BALANCE_WINDOW=$$ROUTED_BALANCE_WINDOW ECO_MOUTH=$$ECO_MOUTH"
+
 .PHONY: ci-place
 ci-place:
-	/usr/bin/time -f 'ci-place: %e s wall' $(MAKE) --no-print-directory LEVEL=tdl_path place
+	/usr/bin/time -f 'ci-place: %e s wall' $(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path place
 
 # ------------------------------------------------------------------------------
 # Tests: the command that CI runs
@@ -335,7 +358,7 @@ CI_THREADS   ?= 6
 .PHONY: test-bench-tdl_path test-bench-moose_tdl
 
 test:
-	$(MAKE) --no-print-directory test-model test-grade test-four-state
+	$(MAKE) --no-print-directory test-model test-grade test-four-state test-level-env
 	$(MAKE) --no-print-directory -j 3 test-bench-tdl_path test-bench-moose_tdl test-flow
 	$(MAKE) --no-print-directory -j 3 test-early test-floorplan test-scan test-pins
 
@@ -358,8 +381,8 @@ test-bench-tdl_path test-bench-moose_tdl:
 
 # The partition through placement, its views, then the top through placement
 test-flow:
-	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(CI_THREADS) scan abstract
-	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(CI_THREADS) PARTITION_STAGE=abstract scan
+	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(CI_THREADS) scan abstract
+	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(CI_THREADS) PARTITION_STAGE=abstract scan
 
 test-early:
 	signoff run signoff/tdl_path.toml --early build/flow/tdl_path/5_scan.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tdl_path-early
@@ -367,8 +390,8 @@ test-early:
 
 # Every chain of both levels shifts its patterns through unchanged
 test-scan:
-	$(MAKE) --no-print-directory LEVEL=tdl_path THREADS=4 scan-sim
-	$(MAKE) --no-print-directory LEVEL=moose_tdl THREADS=4 PARTITION_STAGE=abstract scan-sim
+	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path THREADS=4 scan-sim
+	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl THREADS=4 PARTITION_STAGE=abstract scan-sim
 
 # The pins of each stitched level must match its pin table, and a table with
 # one pin moved, one pin left out or one order swapped must fail
