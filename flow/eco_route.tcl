@@ -186,6 +186,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 tee -file $reports/9_eco_antennas.rpt [list check_antennas -verbose]
+# The rounds end after the third; a net that still breaks the rule is
+# named here, and sign-off's antenna check fails on it (run g04)
+set left [antenna_violators $reports/9_eco_antennas_left.rpt]
+if { [llength $left] > 0 } {
+  puts "ECO route: [llength $left] nets still break the antenna rule after three rounds: $left"
+}
 
 # Split tie cells carry the name of their own net, and a SPEF name map that
 # holds one name twice leaves the net unannotated. The cells are renamed.
