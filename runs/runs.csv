@@ -55,3 +55,7 @@ g01,2026-12-21,6044c40,tdl_path,make signoff (stopped in the partition's ECO sig
 g02,2026-12-21,a717d7c,tdl_path,make signoff (stopped in the partition's ECO signal pass),0.075,0.000,-0.245,0,not run,not measured
 e08,2026-12-21,a717d7c with the mouth keep-out of e005b6a,tdl_path,eco,0.021,0.000,0.049,0,not run,not measured
 g03,2026-12-21,e005b6a,tdl_path,make signoff (stopped in the partition's ECO signal pass),0.075,0.000,-0.245,0,not run,not measured
+g04,2026-12-21,41d8a4e,tdl_path,make signoff (one go): signoff PASS,0.226,0.000,0.064,0,0,338854
+g04,2026-12-21,41d8a4e,moose_tdl,make signoff (one go): signoff FAIL (antenna),0.099,0.000,0.051,0,0,297580
+g04,2026-12-21,41d8a4e,both,flat checks (make signoff),-0.925,-66.383,-0.209,not run,not run,not measured
+e09,2026-12-21,c395998 with fresh global routes in the antenna rounds,moose_tdl,eco route (g04 ECO input; 1 antenna net left),not measured,not measured,not measured,not run,not run,not measured

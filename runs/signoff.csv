@@ -16,15 +16,15 @@ moose_tdl,timed_endpoints,9734
 moose_tdl,wire_length_um,1.89829e+06
 tdl_path,bench_latency_cycles,14
 tdl_path,bench_sustained_vectors_per_cycle,1
-tdl_path,cell_area_um2,342424
+tdl_path,cell_area_um2,338854
 tdl_path,core_area_um2,1.29767e+06
 tdl_path,die_area_um2,1.34329e+06
 tdl_path,excepted_endpoints,0
 tdl_path,exceptions,4
-tdl_path,hold_slack_ns,0.051298
+tdl_path,hold_slack_ns,0.063851
 tdl_path,period_ns,8.51
-tdl_path,power_mw,64.1215
-tdl_path,setup_slack_ns,0.030987
+tdl_path,power_mw,63.8602
+tdl_path,setup_slack_ns,0.22589
 tdl_path,synth_cells,21750
 tdl_path,timed_endpoints,7126
-tdl_path,wire_length_um,1.29363e+06
+tdl_path,wire_length_um,1.28309e+06
