@@ -423,11 +423,13 @@ is read optimistically by up to that much.
 12 Sign-off status
 ==================
 
-Both levels pass sign-off, each in its own recorded run: the partition
-``tdl_path`` in run o09 and the top ``moose_tdl`` in run r10 (on the o09
-partition's views), and the flat timing and clock checks over both levels
-pass (run f04: setup +0.061 ns, hold +0.031 ns, clock skew 0.485 ns,
-insertion 4.232 ns at slow aged). The release is not made: the two
-layouts were built in steps, and ``make signoff`` has not yet rebuilt both
-levels in one go from a clean checkout. The README lists what is closed
+The partition ``tdl_path`` passes sign-off in run g04, ``make signoff``
+in one go from a clean checkout (setup +0.226 ns, hold +0.064 ns), and its
+release bars pass on that layout. The top ``moose_tdl`` passes sign-off in
+run g05, built alone on g04's partition (setup +0.179 ns, hold +0.055 ns),
+and the flat timing and clock checks over both levels pass there (setup
++0.005 ns, hold +0.037 ns, clock skew 0.575 ns, insertion 4.347 ns at slow
+aged). The release is not made: the top of g04's own one-go run failed
+its antenna check on one net and its flat checks, and ``make signoff`` has
+not yet passed at both levels in one run. The README lists what is closed
 and what is open, with the run that gave each figure.

@@ -1,6 +1,6 @@
-===============================================================
+==============================================================
 g03 make signoff at e005b6a, and the guides cut at gcell lines
-===============================================================
+==============================================================
 
 Run g03 is ``make signoff`` from a clean clone of commit e005b6a (the
 mouth keep-out of run g02) with an empty build folder, started at 15:28

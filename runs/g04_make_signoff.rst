@@ -1,6 +1,6 @@
-================================================
+============================================
 g04 make signoff in one go at commit 41d8a4e
-================================================
+============================================
 
 Run g04 is ``make signoff SIGNOFF_THREADS=10`` (10 threads a layout stage,
 sign-off with 4 jobs), started at 16:26 in a fresh clone of commit 41d8a4e

@@ -59,3 +59,5 @@ g04,2026-12-21,41d8a4e,tdl_path,make signoff (one go): signoff PASS,0.226,0.000,
 g04,2026-12-21,41d8a4e,moose_tdl,make signoff (one go): signoff FAIL (antenna),0.099,0.000,0.051,0,0,297580
 g04,2026-12-21,41d8a4e,both,flat checks (make signoff),-0.925,-66.383,-0.209,not run,not run,not measured
 e09,2026-12-21,c395998 with fresh global routes in the antenna rounds,moose_tdl,eco route (g04 ECO input; 1 antenna net left),not measured,not measured,not measured,not run,not run,not measured
+g05,2026-12-21,c395998,moose_tdl,top rebuilt on g04's partition: signoff PASS,0.179,0.000,0.055,0,0,291270
+g05,2026-12-21,c395998,both,flat checks (g04 partition and g05 top),0.005,0.000,0.037,not run,not run,not measured

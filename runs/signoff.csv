@@ -1,19 +1,19 @@
 name,figure,value
 moose_tdl,bench_latency_cycles,14
 moose_tdl,bench_sustained_vectors_per_cycle,1
-moose_tdl,cell_area_um2,290549
+moose_tdl,cell_area_um2,291273
 moose_tdl,core_area_um2,6.69448e+06
 moose_tdl,die_area_um2,6.7933e+06
 moose_tdl,excepted_endpoints,2232
 moose_tdl,exceptions,20
-moose_tdl,hold_slack_ns,0.054285
+moose_tdl,hold_slack_ns,0.054589
 moose_tdl,max_delays_ns,68.51
 moose_tdl,period_ns,8.51
-moose_tdl,power_mw,283.49
-moose_tdl,setup_slack_ns,0.165842
+moose_tdl,power_mw,282.717
+moose_tdl,setup_slack_ns,0.178989
 moose_tdl,synth_cells,15687
 moose_tdl,timed_endpoints,9734
-moose_tdl,wire_length_um,1.89829e+06
+moose_tdl,wire_length_um,1.90887e+06
 tdl_path,bench_latency_cycles,14
 tdl_path,bench_sustained_vectors_per_cycle,1
 tdl_path,cell_area_um2,338854

@@ -10,26 +10,31 @@ on IHP SG13G2 at 117.5 MHz on the long-life (aged) grade, as four hardened
 
 ![moose_tdl final layout](doc/img/moose_tdl_final.png)
 
-The top at the frozen outline after its ECO stage (run r10, database
+The top at the frozen outline after its ECO stage (run g05, database
 `9_final`): the four partitions in a row along the south edge, the top's
 logic and its routing in the 300 um band above them, and the monitor
 keep-out at the north-east corner. The routed partition is pictured in the
 specification, section 6.2. Pictures are written by `flow/image.tcl` and
 reduced with ImageMagick.
 
-**Status: both levels pass sign-off, each in its own recorded run; the
-design is not released.** The partition: run o09 (ECO of commit 88fd5f8 on
-the routed partition of run o06, signed off at commit ca82215 with
-`--record`) gives SIGNOFF PASS, 28 checks; its release bars
-(`signoff run signoff/tdl_path.toml --release`) pass. The top: run r10
-(routed from run r09's global route with the route and ECO stages of
-commit 6044c40, on the o09 partition's views, signed off at commit ea8b173
-with `--record`) gives SIGNOFF PASS, 29 checks, DRC, LVS, routing, timing
-(setup +0.166 ns, hold +0.054 ns) and levels among them. The flat checks
-over both levels pass (run f04). What keeps the design from release 1.0:
-`make signoff` has not yet been run in one go from a clean checkout (the
-two passing layouts were each built in steps, in clones, at the commits
-named), so neither the README's figures nor a tag name a release commit.
+**Status: not signed off in one go; the design is not released.** Run
+g04, `make signoff` from a clean clone of commit 41d8a4e with an empty
+build folder, rebuilt both levels from the RTL in 101 minutes: the
+partition `tdl_path` gives SIGNOFF PASS (28 checks, `--record`; setup
++0.226 ns, hold +0.064 ns) and passes its release bars (30 checks); the
+top `moose_tdl` gives SIGNOFF FAIL on one check, antenna (one net,
+`path_data[26]`, ratio 409.5 against 200 on Metal3), with DRC, LVS,
+timing (setup +0.099 ns, hold +0.051 ns on the partition views) and levels
+passing; and the flat checks over both levels fail (setup -0.925 ns, hold
+-0.209 ns, clock skew 1.649 ns), because the top's make had inherited the
+partition's settings, its routed clock balance among them (fixed in commit
+c395998). Run g05 then rebuilt the top alone at commit c395998 on g04's
+partition: SIGNOFF PASS (29 checks, `--record`; setup +0.179 ns, hold
++0.055 ns), and the flat checks over both levels pass (setup +0.005 ns,
+hold +0.037 ns, skew 0.575 ns, insertion 4.347 ns); its release bars
+pass too (31 checks). So each level now passes sign-off and its release
+bars on the same partition, but not from one run of `make signoff`; that
+run at c395998 or later is the next step, and no tag is made.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
 under `rtl/`. The layout uses the outline that the frozen RTL's measured
@@ -40,41 +45,43 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures. The partition's figures come from run o09 (commit 88fd5f8, signed
-off at ca82215), the top's from run r10 (layout at commit 6044c40, signed
-off at ea8b173) and the flat figures from run f04 (the o09 partition under
-the r10 top). Every run is listed in `runs/runs.csv`, and each record named
-in the last column is in `runs/`.
+figures. The partition's figures come from run g04 (`make signoff` in one
+go at commit 41d8a4e, signed off with `--record` inside it), the top's and
+the flat figures from run g05 (the top rebuilt at commit c395998 on g04's
+partition, signed off with `--record`). Every run is listed in
+`runs/runs.csv`, and each record named in the last column is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.031 ns; moose_tdl +0.166 ns (both pass) | o09, r10 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.051 ns; moose_tdl +0.054 ns | o09, r10 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, o09, r10 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, o09, r10 |
-| Partition utilization | 52% (50% to 54%) | 51.4% of the core less macros and halos (`scripts/utilization.py`) | o09 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | o09, r10 |
-| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.485 ns at slow and 0.246 ns at fast over 7,296 sinks, insertion 4.232 ns (passes) | f04 |
-| Flat timing across the hierarchy | no negative slack | setup +0.061 ns in func (SRAM read in `u_path3`), +4.523 ns in shift; hold +0.031 ns (inside `u_path3`) | f04 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 383 trunk nets, no exception; moose_tdl: 130 trunk nets, no exception | o09, r10 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | tdl_path: every item passes, the worst SRAM input 0.248 ns at slow (was 0.6005 ns against the SRAM's 0.5952 ns in o08); moose_tdl: every item passes, port buffers included | o09, r10 |
-| Static IR drop | 1.25% per level | both levels pass (top 0.097%) | o09, r10 |
-| DRC, LVS, antennas | no violation | both levels clean (DRC 0 markers, LVS, routing and antenna checks pass) | o09, r10 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.226 ns; moose_tdl +0.179 ns (both pass) | g04, g05 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.064 ns; moose_tdl +0.055 ns | g04, g05 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g04, g05 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g04, g05 |
+| Partition utilization | 52% (50% to 54%) | 50.8% of the core less macros and halos (`scripts/utilization.py`) | g04 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g04, g05 |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.575 ns at slow and 0.321 ns at fast over 7,296 sinks, insertion 4.347 ns (passes) | g05 |
+| Flat timing across the hierarchy | no negative slack | setup +0.005 ns in func, +4.302 ns in shift; hold +0.037 ns | g05 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 366 trunk nets, no exception; moose_tdl: 168 trunk nets, no exception | g04, g05 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels, port buffers included | g04, g05 |
+| Static IR drop | 1.25% per level | both levels pass | g04, g05 |
+| DRC, LVS, antennas | no violation | both levels clean in g04 (partition) and g05 (top); g04's own top failed antenna on one net | g04, g05 |
 
 ## Closed and open
 
 Closed:
-- The partition `tdl_path` at the frozen outline: SIGNOFF PASS in run o09
-  (28 checks, `--record`), trunk report with no exception over 383 trunk
-  nets, utilization 51.4%, hand-off views and abstract check. The release
-  bars (`signoff run signoff/tdl_path.toml --release`, from the working
-  checkout with the lock beside it, on o09's layout at commit d759b3b) give
-  SIGNOFF PASS with 30 checks, lock and record among them.
-- The top `moose_tdl` at the frozen outline on the o09 partition: SIGNOFF
-  PASS in run r10 (29 checks, `--record`), its trunk report with no
-  exception over 130 trunk nets, and the flat checks over both levels
-  (run f04: setup +0.061 ns, hold +0.031 ns, skew 0.485 ns, insertion
-  4.232 ns).
+- The partition `tdl_path` at the frozen outline, built by `make signoff`
+  in one go (run g04, commit 41d8a4e): SIGNOFF PASS (28 checks,
+  `--record`), trunk report with no exception over 366 trunk nets,
+  utilization 50.8%, scan shift simulation. The release bars
+  (`signoff run signoff/tdl_path.toml --release`, from the working
+  checkout with the lock beside it, on g04's layout) give SIGNOFF PASS with
+  30 checks, lock and record among them.
+- The top `moose_tdl` at the frozen outline on g04's partition, rebuilt
+  alone at commit c395998 (run g05): SIGNOFF PASS (29 checks, `--record`),
+  its trunk report with no exception over 168 trunk nets, and the flat
+  checks over both levels (setup +0.005 ns, hold +0.037 ns, skew 0.575 ns,
+  insertion 4.347 ns). The earlier passing pair, o09 and r10 (flat run
+  f04), stands in the records.
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
   the integration notes (`doc/integration.rst`) and the design-review log
   (`doc/design_review.rst`, R1 to R16).
@@ -150,33 +157,35 @@ Closed:
   check, each seen to fail on a bad input.
 
 Open:
-- `make signoff` (both levels from a clean checkout, both sign-off runs and
-  the own checks) has not yet been run to its end in one go, and release
-  1.0 is not made. The passing layouts were built in steps in clones: the
-  partition o09 is an ECO (commit 88fd5f8) on the route of run o06, made in
-  a copy of o06's build folder, with the route stage's trunk hold of that
-  time (a routed wire without guides); the top r10 was routed from r09's
-  global route (commit 3b4ba29, whose stages up to global route equal those
-  of 6044c40). Runs g01, g02 and g03 of `make signoff` (commits 6044c40,
-  a717d7c and e005b6a) stalled in the partition ECO's signal pass: the
+- `make signoff` has not yet passed in one go, and release 1.0 is not
+  made. Run g04 (commit 41d8a4e) was the first to run it to its end: the
+  partition passed, but the top failed sign-off on one antenna net and the
+  flat checks failed, since the top's make had inherited the partition's
+  settings (its routed clock balance delayed the partitions' clock pins by
+  1.3 ns); commit c395998 stops that, and run g05 shows the top and the
+  flat checks passing without it. Runs g01 to g03 (commits 6044c40, a717d7c
+  and e005b6a) stalled in the partition ECO's signal pass, where the
   router's first iteration with at most 100 markers, a "guides tiles"
   iteration, made one worker of the merged global-route guides along the
-  east column, which ran on one thread without end. Since commit e005b6a
-  the ECO keeps its cells out of the SRAM pin channels' mouths, where its
-  new buffers had gathered the markers (run g02; run e08 then converged),
-  and since commit 41d8a4e it cuts the guides at the gcell lines before its
-  signal pass (run g03: the pass that had stalled on g03's ECO input ended
-  with no marker in 15 minutes). Run g04, `make signoff
-  SIGNOFF_THREADS=10` from a clean clone of 41d8a4e, is the one-go run.
+  east column; the mouth keep-out (e005b6a, runs g02 and e08) and the
+  guides cut at gcell lines (41d8a4e, runs g03 and g04) mended it. Next:
+  `make signoff` from a clean checkout of c395998 or later.
+- The ECO's antenna rounds can leave a net that breaks the rule: in g04's
+  top, `path_data[26]` (430 um of Metal3 from `u_path0`'s output to a
+  port-side buffer) kept a ratio of 409.5 against 200 through three diode
+  rounds, and fresh global routes in each round did not mend it (probe
+  e09), while routing that net alone from a fresh global route without a
+  new diode did. Since commit f3a214c the ECO names such nets; g05's top
+  had none.
 - Synthesis does not repeat exactly: syntheses of one commit give the same
   cells but different internal net numbers in `u_gain` (run g03: two
   variants in five runs in one clone, at 1 or 8 threads, with or without
   address randomization), and every later stage differs with them, so a
   run does not repeat an earlier layout at a fixed thread count. The cause
   is not found.
-- Release bars: `signoff run --release` passes at both levels on the
-  layouts of o09 (commit d759b3b) and r10 (commit b2945f5), but release 1.0
-  needs the one-go run above, and no tag is made.
+- Release bars: `signoff run --release` passes on g04's partition (30
+  checks) and on g05's top (31 checks, lock, levels and record among them); release 1.0 needs the one-go run above, and no
+  tag is made.
 - The top's guides are not applied (runs n02, n03). The register file's
   region stopped the resizer (RSZ-2008: its registers piled up at the
   region's corners); the first combiner level's regions placed, but the
@@ -184,8 +193,8 @@ Open:
   the output stage's region overflowed the band. The register file lies by
   the APB pins unguided.
 - Three of the four top trunks reach their partition clock pin with a short
-  Metal4 jog from the next track (runs r09 and r10); sign-off's DRC, LVS
-  and routing checks pass with them.
+  Metal4 jog from the next track (runs r09 and r10; not looked at in g05);
+  sign-off's DRC, LVS and routing checks pass with them.
 - The kit has no SRAM view at -40 C: its `fast_1p32V_m55C` view stands in
   for the corner `fast_1p32V_m40C` at both levels.
 - Mutant survivors that are argued equivalent in the design review:
@@ -198,8 +207,9 @@ The test command is
 
     make test
 
-which runs the model's tests, the grade script's refusal case and the
-four-state simulation, `signoff run --only lock,design,bench,coverage,mutants`
+which runs the model's tests, the grade script's refusal case, the
+four-state simulation, the check that a make of one level inherits none of
+the other level's settings (`make test-level-env`), `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the flow through placement and scan stitching of `tdl_path`
 and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
