@@ -21,6 +21,8 @@ export YOSYS_MAX_THREADS  = $(THREADS)
 YOSYS    ?= yosys
 OPENROAD ?= openroad
 PYTHON   ?= python3
+# Python with the klayout module (the machine names it; python3 stands in)
+PYTHON_EXE ?= $(PYTHON)
 
 export TECH_LEF  = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export STD_LEF   = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -358,7 +360,7 @@ CI_THREADS   ?= 6
 .PHONY: test-bench-tdl_path test-bench-moose_tdl
 
 test:
-	$(MAKE) --no-print-directory test-model test-grade test-four-state test-level-env
+	$(MAKE) --no-print-directory test-model test-grade test-four-state test-level-env test-antenna-strict
 	$(MAKE) --no-print-directory -j 3 test-bench-tdl_path test-bench-moose_tdl test-flow
 	$(MAKE) --no-print-directory -j 3 test-early test-floorplan test-scan test-pins
 

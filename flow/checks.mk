@@ -165,3 +165,38 @@ test-checks:
 	  $(OPENROAD) -python -exit scripts/utilization.py $(CHECKS_TESTS)/absent.odb flow/tdl_path.mk \
 	    $(CHECKS_TESTS)/utilization_no_database.txt $(UTILIZATION_ARGS),no database)
 	@echo "every bad input to the flat and utilization checks failed"
+
+# ------------------------------------------------------------------------------
+# Antenna ratios counted layer by layer on the GDS
+# ------------------------------------------------------------------------------
+
+# A stricter run-time copy of the kit's antenna deck (scripts/antenna_strict.py
+# says how it differs) on the level's GDS, partitions and SRAMs included at
+# the top. It is run after sign-off and its result is listed apart: it is
+# not among the checks that make signoff requires.
+ANTENNA_STRICT  = $(PYTHON) scripts/antenna_strict.py
+ANTENNA_THREADS ?= 4
+ANTENNA_TESTS   = $(CHECKS_OUT)/antenna_strict/tests
+
+.PHONY: antenna-strict test-antenna-strict
+antenna-strict:
+	$(ANTENNA_STRICT) --gds $(OUT)/9_final.gds --top $(LEVEL) --work $(CHECKS_OUT)/antenna_strict/$(LEVEL) \
+	  --threads $(ANTENNA_THREADS)
+
+# One gate under 300 um of Metal3 must fail bare and with its diffusion
+# joined only through Metal4, and pass with the diffusion joined on Metal1
+# or under 5 um of Metal3.
+test-antenna-strict:
+	rm -rf $(ANTENNA_TESTS)
+	mkdir -p $(ANTENNA_TESTS)
+	for case in bare:300:none bridged:300:metal4 joined:300:metal1 short:5:none; do \
+	  IFS=: read name length join <<< "$$case"; \
+	  $(PYTHON_EXE) tests/antenna/gate_gds.py $(ANTENNA_TESTS)/$$name.gds --metal3-length $$length --diode-join $$join \
+	    > /dev/null || exit 1; \
+	  if $(ANTENNA_STRICT) --gds $(ANTENNA_TESTS)/$$name.gds --top antenna_case --work $(ANTENNA_TESTS)/$$name \
+	    --threads 2 > $(ANTENNA_TESTS)/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  case $$name in joined|short) want=PASS ;; *) want=FAIL ;; esac; \
+	  grep -q "^$$want  antenna-strict" $(ANTENNA_TESTS)/$$name.log \
+	    || { echo "antenna check gave $$verdict on the $$name case"; tail -n 3 $(ANTENNA_TESTS)/$$name.log; exit 1; }; \
+	  echo "antenna check: $$want on the $$name case, as it must"; \
+	done
