@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_tree.tcl : clock tree queries shared by both tree stages
+# clock_tree.tcl : clock tree queries and steps shared by both tree stages
 # ==============================================================================
 
 proc driver_iterm { net } {
@@ -120,4 +120,98 @@ proc worst_load_slew { net } {
 
 proc um { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+
+# Every output of the kit's Liberty has a fanout limit of 8, so leaf
+# clusters hold eight sinks at most, within 50 um.
+set cluster_size     8
+set cluster_diameter 50
+
+# The tree builder's run. Dummy loads are left out because the builder
+# finds no LEF master for them with two corners loaded (CTS-0118).
+proc build_clock_tree { library } {
+  clock_tree_synthesis \
+    -root_buf                     sg13g2_buf_8 \
+    -buf_list                     {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable \
+    -sink_clustering_size         $::cluster_size \
+    -sink_clustering_max_diameter $::cluster_diameter \
+    -distance_between_buffers     150 \
+    -dont_use_dummy_load \
+    -apply_ndr                    none \
+    -library                      $library \
+    -repair_clock_nets
+}
+
+# sg13g2_slgcp_1 is too weak for the wire from a gate that the builder moved
+# to the root of its subtree to the first buffers (0.6 ns of slew at the
+# slow corner), so a buffer placed against each gate takes the load. The
+# caller legalizes the gates first. Returns the new buffers' names.
+proc buffer_clock_gates { } {
+  set gate_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![is_clock_gate $inst] } {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    lassign [$inst getLocation] x y
+    set name "clkbuf_gate_[string map {\\ {} [ _ ] {} . _} [$inst getName]]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+      -location [list [expr { [um $x] + 5.0 }] [um $y]] \
+      -buffer_name $name -net_name ${name}_in
+    lappend gate_buffers $name
+  }
+  puts "Clock gate buffers: [llength $gate_buffers]"
+  return $gate_buffers
+}
+
+# Trunks route at double the kit's minimum width and spacing on Metal4 and
+# Metal5. The rule goes on last, since repair on nets that carry one has
+# stopped with ODB-0445 and GRT-0183 on this kit.
+proc apply_trunk_rule { nets } {
+  set tech [ord::get_db_tech]
+  set widths   {}
+  set spacings {}
+  foreach name {Metal4 Metal5} {
+    set layer [$tech findLayer $name]
+    lappend widths   $name [expr { 2 * [um [$layer getWidth]] }]
+    lappend spacings $name [expr { 2 * [um [$layer getSpacing]] }]
+  }
+  create_ndr -name clock_trunk -width $widths -spacing $spacings
+  set trunks 0
+  foreach net $nets {
+    if { [is_trunk $net] } {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunks
+    }
+  }
+  puts "Trunk nets under clock_trunk ($widths, spacing $spacings): $trunks"
+}
+
+# A stage's skew, latency, limit and path reports at both corners, and the
+# opened summary file with each corner's worst slack, which the caller
+# completes and closes
+proc stage_reports { prefix } {
+  global slow fast
+  report_clock_skew -scenes $slow -digits 3 > ${prefix}_skew.rpt
+  report_clock_skew -scenes $fast -digits 3 >> ${prefix}_skew.rpt
+  report_clock_latency -scenes $slow -digits 3 > ${prefix}_latency.rpt
+  report_clock_latency -scenes $fast -digits 3 >> ${prefix}_latency.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_drv.rpt
+  report_checks -path_delay max -scenes $slow -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > ${prefix}_setup.rpt
+  report_checks -path_delay min -scenes $fast -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > ${prefix}_hold.rpt
+  set summary [open ${prefix}_summary.rpt w]
+  foreach { scene side } [list $slow max $fast min] {
+    set scene_object [sta::find_scene $scene]
+    puts $summary [format "%-22s %-4s WNS %8.3f  TNS %10.3f" $scene $side \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene_object $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object $side]]]
+  }
+  return $summary
 }

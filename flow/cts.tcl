@@ -42,51 +42,17 @@ puts "SRAM clock pins set aside: [llength $sram_pins]"
 # Tree
 # ------------------------------------------------------------------------------
 
-# Every output of the kit's Liberty has a fanout limit of 8, so leaf
-# clusters hold eight sinks at most. Dummy loads are left out because the
-# tree builder finds no LEF master for them with two corners loaded
-# (CTS-0118).
-set cluster_size     8
-set cluster_diameter 50
-set buffer_distance  150
-
-clock_tree_synthesis \
-  -root_buf                     sg13g2_buf_8 \
-  -buf_list                     {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable \
-  -sink_clustering_size         $cluster_size \
-  -sink_clustering_max_diameter $cluster_diameter \
-  -distance_between_buffers     $buffer_distance \
-  -dont_use_dummy_load \
-  -apply_ndr                    none \
-  -library                      sg13g2_stdcell_$slow \
-  -repair_clock_nets
+build_clock_tree sg13g2_stdcell_$slow
 
 # ------------------------------------------------------------------------------
 # Clock gate outputs
 # ------------------------------------------------------------------------------
 
-# The tree builder moves each clock gate to the root of its own subtree, but
-# sg13g2_slgcp_1 is too weak for the wire to the first buffers (0.6 ns of
-# slew at the slow corner). A buffer placed against each gate takes the load.
-# Gates that landed over an SRAM are legalized first, so that the buffer
-# goes beside the gate's final site.
+# Gates that the builder moved over an SRAM are legalized before each gets
+# its buffer, so that the buffer goes beside the gate's final site.
 join_fence_groups
 detailed_placement
-set gate_buffers {}
-foreach inst [$block getInsts] {
-  if { ![is_clock_gate $inst] } {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  lassign [$inst getLocation] x y
-  set name "clkbuf_gate_[string map {\\ {} [ _ ] {} . _} [$inst getName]]"
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
-    -location [list [expr { [um $x] + 5.0 }] [um $y]] \
-    -buffer_name $name -net_name ${name}_in
-  lappend gate_buffers $name
-}
-puts "Clock gate buffers: [llength $gate_buffers]"
+set gate_buffers [buffer_clock_gates]
 
 join_fence_groups
 
@@ -491,22 +457,7 @@ proc report_stage { stage } {
   global reports slow fast
   set prefix $reports/6_cts_$stage
   report_sinks ${prefix}_sinks.rpt
-  report_clock_skew -scenes $slow -digits 3 > ${prefix}_skew.rpt
-  report_clock_skew -scenes $fast -digits 3 >> ${prefix}_skew.rpt
-  report_clock_latency -scenes $slow -digits 3 > ${prefix}_latency.rpt
-  report_clock_latency -scenes $fast -digits 3 >> ${prefix}_latency.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_drv.rpt
-  report_checks -path_delay max -scenes $slow -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > ${prefix}_setup.rpt
-  report_checks -path_delay min -scenes $fast -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > ${prefix}_hold.rpt
-  set summary [open ${prefix}_summary.rpt w]
-  foreach { scene side } [list $slow max $fast min] {
-    set scene_object [sta::find_scene $scene]
-    puts $summary [format "%-22s %-4s WNS %8.3f  TNS %10.3f" $scene $side \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene_object $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object $side]]]
-  }
+  set summary [stage_reports $prefix]
   close $summary
 }
 
@@ -532,26 +483,7 @@ estimate_parasitics -placement
 # Trunk rule
 # ------------------------------------------------------------------------------
 
-# Trunks route at double the kit's minimum width and spacing on Metal4 and
-# Metal5. The rule goes on last, since repair on nets that carry one has
-# stopped with ODB-0445 and GRT-0183 on this kit.
-set tech [ord::get_db_tech]
-set widths   {}
-set spacings {}
-foreach name {Metal4 Metal5} {
-  set layer [$tech findLayer $name]
-  lappend widths   $name [expr { 2 * [um [$layer getWidth]] }]
-  lappend spacings $name [expr { 2 * [um [$layer getSpacing]] }]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-set trunks 0
-foreach net [tree_nets clk 1] {
-  if { [is_trunk $net] } {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunks
-  }
-}
-puts "Trunk nets under clock_trunk ($widths, spacing $spacings): $trunks"
+apply_trunk_rule [tree_nets clk 1]
 
 report_stage repaired
 write_db $out/6_cts.odb

@@ -192,25 +192,8 @@ if { [llength [partition_pins]] != 4 } {
 
 # The builder puts the partition pins on a macro tree of their own and the
 # registers on a second tree, which it delays by the insertion delay of the
-# pins. That delay is trimmed by hand further down. Leaf clusters hold eight
-# sinks at most because of the kit's fanout limit of 8, and dummy loads are
-# left out because the builder finds no LEF master for them with two corners
-# loaded (CTS-0118).
-set cluster_size     8
-set cluster_diameter 50
-set buffer_distance  150
-
-clock_tree_synthesis \
-  -root_buf                     sg13g2_buf_8 \
-  -buf_list                     {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable \
-  -sink_clustering_size         $cluster_size \
-  -sink_clustering_max_diameter $cluster_diameter \
-  -distance_between_buffers     $buffer_distance \
-  -dont_use_dummy_load \
-  -apply_ndr                    none \
-  -library                      sg13g2_stdcell_$slow \
-  -repair_clock_nets
+# pins. That delay is trimmed by hand further down.
+build_clock_tree sg13g2_stdcell_$slow
 
 report_cts -out_file $reports/6_cts_builder.rpt
 
@@ -218,23 +201,8 @@ report_cts -out_file $reports/6_cts_builder.rpt
 # Clock gate outputs
 # ------------------------------------------------------------------------------
 
-# sg13g2_slgcp_1 is too weak for the wire from a moved gate to its first
-# buffers, so a buffer placed against each gate takes the load.
 refresh
-set gate_buffers {}
-foreach inst [$block getInsts] {
-  if { ![is_clock_gate $inst] } {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  lassign [$inst getLocation] x y
-  set name "clkbuf_gate_[string map {\\ {} [ _ ] {} . _} [$inst getName]]"
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
-    -location [list [expr { [um $x] + 5.0 }] [um $y]] \
-    -buffer_name $name -net_name ${name}_in
-  lappend gate_buffers $name
-}
-puts "Clock gate buffers: [llength $gate_buffers]"
+set gate_buffers [buffer_clock_gates]
 
 set_propagated_clock [all_clocks]
 refresh
@@ -595,23 +563,8 @@ proc report_stage { stage } {
   global reports slow fast
   set prefix $reports/6_cts_$stage
   report_sinks ${prefix}_sinks.rpt
-  report_clock_skew -scenes $slow -digits 3 > ${prefix}_skew.rpt
-  report_clock_skew -scenes $fast -digits 3 >> ${prefix}_skew.rpt
+  set summary [stage_reports $prefix]
   report_clock_skew -scenes $slow -include_internal_latency -digits 3 >> ${prefix}_skew.rpt
-  report_clock_latency -scenes $slow -digits 3 > ${prefix}_latency.rpt
-  report_clock_latency -scenes $fast -digits 3 >> ${prefix}_latency.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_drv.rpt
-  report_checks -path_delay max -scenes $slow -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > ${prefix}_setup.rpt
-  report_checks -path_delay min -scenes $fast -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > ${prefix}_hold.rpt
-  set summary [open ${prefix}_summary.rpt w]
-  foreach { scene side } [list $slow max $fast min] {
-    set scene_object [sta::find_scene $scene]
-    puts $summary [format "%-22s %-4s WNS %8.3f  TNS %10.3f" $scene $side \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene_object $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object $side]]]
-  }
   foreach scene [list $slow $fast] {
     lassign [flat_figures $scene] low high spread
     puts $summary [format "%-22s flat clk sinks %.3f to %.3f ns, spread %.3f" $scene $low $high $spread]
@@ -656,26 +609,7 @@ puts "Monitor keep-out: no cell inside"
 # Trunk rule
 # ------------------------------------------------------------------------------
 
-# Trunks route at double the kit's minimum width and spacing on Metal4 and
-# Metal5. The rule goes on last, since repair on nets that carry one has
-# stopped with ODB-0445 and GRT-0183 on this kit.
-set tech [ord::get_db_tech]
-set widths   {}
-set spacings {}
-foreach name {Metal4 Metal5} {
-  set layer [$tech findLayer $name]
-  lappend widths   $name [expr { 2 * [um [$layer getWidth]] }]
-  lappend spacings $name [expr { 2 * [um [$layer getSpacing]] }]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-set trunks 0
-foreach net [clock_nets 1] {
-  if { [is_trunk $net] } {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunks
-  }
-}
-puts "Trunk nets under clock_trunk ($widths, spacing $spacings): $trunks"
+apply_trunk_rule [clock_nets 1]
 
 report_stage repaired
 write_db $out/6_cts.odb
