@@ -16,17 +16,36 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_layer_adjustments
 
 # ------------------------------------------------------------------------------
-# Antenna cells at partition pins
+# Antenna cells at partition and SRAM pins
 # ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+
+# A diode cell beside a pin, outside the macro on the side where the pin lies
+proc diode_beside { iterm net } {
+  global block diode_master diodes
+  set box [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set x [$box xMin]
+  set y [$box yMax]
+  if { [$box yMax] >= [$macro yMax] } {
+    set y [$macro yMax]
+  } elseif { [$box yMin] <= [$macro yMin] } {
+    set y [expr { [$macro yMin] - [$diode_master getHeight] }]
+  }
+  set diode [odb::dbInst_create $block $diode_master "antenna_[incr diodes]"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
 
 # A partition's abstract carries no antenna figures, so nets across its edge
 # are unprotected as far as the repair can see. Each net that enters a
 # partition input, or that a partition output drives into a gate, gets a
 # diode cell beside that pin.
-set block [ord::get_db_block]
 if { $::env(BLOCK_MASTER) != "" } {
-  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes 0
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] != $::env(BLOCK_MASTER) } {
       continue
@@ -36,28 +55,52 @@ if { $::env(BLOCK_MASTER) != "" } {
       if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
         continue
       }
-      set targets {}
       if { [$iterm isInputSignal] } {
-        lappend targets $iterm
+        diode_beside $iterm $net
       } else {
         foreach load [$net getITerms] {
           if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
-            lappend targets $load
+            diode_beside $load $net
           }
         }
       }
-      foreach target $targets {
-        set box [$target getBBox]
-        set name "antenna_[incr diodes]"
-        set diode [odb::dbInst_create $block $diode_master $name]
-        $diode setLocation [$box xMin] [$box yMax]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
+    }
+  }
+  puts "Antenna cells beside partition pins: $diodes"
+}
+
+# The router's antenna check, and sign-off's, leave out the metal inside a
+# macro behind its pin (the LEF's ANTENNAPARTIALMETALAREA). The SRAM's
+# address pins carry 14 to 16 um2 of Metal2 each on a gate of 0.2 um2, a
+# ratio of 44 to 81 before any routed wire; run g04's partition had two
+# address nets at 211.5 and 223.6 against 200 with it counted (the GDS
+# check antenna-strict read 212.8 and 224.8), which both checks passed.
+# Each net into a pin that DIODE_MACRO_PINS names gets a diode beside it.
+if { $::env(DIODE_MACRO_PINS) != "" } {
+  set before $diodes
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != $::env(SRAM_MASTER) } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" || ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      foreach pattern $::env(DIODE_MACRO_PINS) {
+        if { [string match $pattern $pin] } {
+          diode_beside $iterm $net
+          break
+        }
       }
     }
   }
+  puts "Antenna cells beside SRAM pins: [expr { $diodes - $before }]"
+}
+
+if { $diodes > 0 } {
   global_connect
-  puts "Antenna cells beside partition pins: $diodes"
   join_fence_groups
   detailed_placement
   check_placement -verbose

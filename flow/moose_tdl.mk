@@ -21,6 +21,7 @@ BLOCK_LEVEL              = tdl_path
 PARTITION_STAGE         ?= abstract
 PARTITION_VIEWS          = build/flow/$(BLOCK_LEVEL)/$(if $(filter abstract,$(PARTITION_STAGE)),5_abstract,9_views)
 export BLOCK_MASTER      = tdl_path
+export DIODE_MACRO_PINS  =
 export BLOCK_LEFS        = $(PARTITION_VIEWS)/tdl_path.lef
 export BLOCK_LIBS_SLOW   = $(PARTITION_VIEWS)/tdl_path_slow_1p08V_125C_aged.lib
 export BLOCK_LIBS_TYP    = $(PARTITION_VIEWS)/tdl_path_typ_1p20V_25C.lib

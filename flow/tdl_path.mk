@@ -46,6 +46,12 @@ export SRAM_PIN_CHANNEL  = 70
 export SRAM_BACK_GAP     = 10
 export MACRO_HALO        = 5
 export CHANNEL_FLOP_ROWS = 4
+# The SRAM inputs whose own metal behind the pin gives a ratio above 25 on
+# their gate (the LEF's ANTENNAPARTIALMETALAREA: 44 to 85 for the address
+# pins, 25 or less for every other input that logic drives; the BIST inputs
+# are tied) get a diode beside the pin before global routing, since the
+# antenna checks leave that metal out.
+export DIODE_MACRO_PINS  = A_ADDR* B_ADDR*
 export COLUMN_UNITS      = u_crossbar u_fir u_delay u_write
 export COLUMN_CELLS      = fill_read fill_capture rotate_read rotate_capture
 export CHANNEL_DRIVER    = sg13g2_buf_8
