@@ -182,6 +182,72 @@ for { set round 1 } { $round <= 3 } { incr round } {
   route_again antenna_$round
 }
 
+# A net that still breaks the rule after the rounds: in run g04's top,
+# path_data[26] ran 430 um on Metal3 from a partition pin on Metal4 to a
+# buffer's gate, and each round's diode was joined to it through Metal4, so
+# that the gate and the Metal3 run stood alone while Metal3 is etched
+# (ratio 409.5 through three rounds). Routing it again from fresh global
+# routes, in the rounds or after them, did not change that (probes e09 and
+# e10). Such a net gets a buffer beside its driver, which then drives only
+# the buffer: the long run hangs on the buffer's output, whose diffusion
+# joins it from Metal1 up, and the gate at the driver's pin sees a stub.
+set left {}
+foreach name [antenna_violators $reports/9_eco_antenna_check_p${pass}_left.rpt] {
+  if { [[$block findNet $name] getNonDefaultRule] == "NULL" } {
+    lappend left $name
+  }
+}
+if { [llength $left] > 0 } {
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                     -clock  $::env(CLOCK_ROUTING_LAYERS)
+  set_layer_adjustments
+  global_route -start_incremental
+  set changed {}
+  set buffered 0
+  foreach name $left {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if { $driver == "" || [llength $loads] == 0 } {
+      puts "Antenna buffer: $name has no cell driver or no load, left as it is"
+      continue
+    }
+    set xy [$driver getAvgXY]
+    set dbu [$block getDbUnitsPerMicron]
+    incr buffered
+    insert_buffer -buffer_cell $::env(ANTENNA_BUFFER_CELL) -load_pins $loads \
+      -buffer_name antenna_buffer_$buffered -net_name antenna_net_$buffered \
+      -location [list [expr { [lindex $xy 1] / double($dbu) }] [expr { [lindex $xy 2] / double($dbu) }]]
+    lappend changed $name antenna_net_$buffered
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_fence_groups
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Antenna buffers beside the drivers of $buffered nets: [destroy_wires $changed] nets routed again"
+  global_route -end_incremental
+  route_again antenna_buffer
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -12,6 +12,9 @@ export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_f
 # Buffers that the ECO's repairs may not use. In the partition's first ECO a
 # buf_1 placed to isolate loads drove 800 um of rerouted wire.
 export ECO_DONT_USE         = sg13g2_buf_1 sg13g2_buf_2
+# The buffer that the ECO puts beside the driver of a net that still breaks
+# the antenna rule after its diode rounds (flow/eco_route.tcl)
+export ANTENNA_BUFFER_CELL  = sg13g2_buf_4
 export RCX_RULES            = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Layouts of the macros and partitions sit beside their LEF views
