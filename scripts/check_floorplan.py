@@ -4,10 +4,14 @@
 #
 # openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE SETTINGS.mk
 
+import os
 import re
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_inputs import Microns, read_block, read_settings  # noqa: E402
 
 # Cells grow by about a tenth from placement to the routed partition, so the
 # placed partition is held to the route target divided by that growth.
@@ -52,27 +56,15 @@ if len(sys.argv) != 4:
     sys.exit(2)
 level, database, settings_file = sys.argv[1:4]
 
-settings = {}
-with open(settings_file) as settings_text:
-    for line in settings_text:
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-
-db = odb.dbDatabase.create()
-if odb.read_db(db, database) is None:
-    print(f"FAIL  cannot read {database}")
+settings = read_settings(settings_file)
+block = read_block(database)
+if isinstance(block, str):
+    print(f"FAIL  {block}")
     sys.exit(1)
-block = db.getChip().getBlock()
-dbu = block.getDbUnitsPerMicron()
-
-
-def um(value):
-    return value / dbu
-
-
-def box_um(box):
-    return (um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()))
+units = Microns(block)
+dbu = units.dbu
+um = units.um
+box_um = units.box
 
 
 die = box_um(block.getDieArea())

@@ -4,24 +4,22 @@
 #
 # openroad -python -exit scripts/region_density.py DATABASE
 
+import os
 import sys
 
 import odb
 
-db = odb.dbDatabase.create()
-if odb.read_db(db, sys.argv[1]) is None:
-    print(f"cannot read {sys.argv[1]}")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_inputs import Microns, read_block  # noqa: E402
+
+block = read_block(sys.argv[1])
+if isinstance(block, str):
+    print(block)
     sys.exit(1)
-block = db.getChip().getBlock()
-dbu = block.getDbUnitsPerMicron()
-
-
-def um(value):
-    return value / dbu
-
-
-def box_um(box):
-    return (um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()))
+units = Microns(block)
+dbu = units.dbu
+um = units.um
+box_um = units.box
 
 
 def overlap(a, b):

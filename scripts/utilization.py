@@ -7,10 +7,12 @@
 import argparse
 import math
 import os
-import re
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_inputs import Microns, read_block, read_settings  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
@@ -38,32 +40,19 @@ def stop(message):
 
 if not os.path.isfile(arguments.settings):
     stop(f"no settings file {arguments.settings}")
-settings = {}
-with open(arguments.settings) as settings_text:
-    for line in settings_text:
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+settings = read_settings(arguments.settings)
 for key in ("MACRO_HALO", "DIE_SIZE", "CORE_MARGIN"):
     if key not in settings:
         stop(f"{arguments.settings} sets no {key}")
 default_halo = float(settings["MACRO_HALO"])
 margin_x, margin_y = (float(value) for value in settings["CORE_MARGIN"].split())
 
-if not os.path.isfile(arguments.database):
-    stop(f"no database {arguments.database}")
-db = odb.dbDatabase.create()
-if odb.read_db(db, arguments.database) is None:
-    stop(f"cannot read {arguments.database}")
-chip = db.getChip()
-if chip is None or chip.getBlock() is None:
-    stop(f"{arguments.database} holds no block")
-block = chip.getBlock()
-dbu = block.getDbUnitsPerMicron()
-
-
-def um(value):
-    return value / dbu
+block = read_block(arguments.database)
+if isinstance(block, str):
+    stop(block)
+units = Microns(block)
+dbu = units.dbu
+um = units.um
 
 
 # ------------------------------------------------------------------------------

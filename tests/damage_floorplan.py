@@ -5,10 +5,13 @@
 # openroad -python -exit tests/damage_floorplan.py LEVEL CASE IN.odb OUT.odb SETTINGS.mk
 
 import bisect
-import re
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from flow_inputs import read_block, read_settings  # noqa: E402
 
 # The band is 44.69% to 49.69%. The sparse and dense copies lie 0.3 points
 # outside it and the lean and full copies 0.3 points inside, so a band that is
@@ -23,18 +26,12 @@ if len(sys.argv) != 6 or sys.argv[2] not in CASES.get(sys.argv[1], ()):
     sys.exit(2)
 level, case, source, target, settings_file = sys.argv[1:6]
 
-settings = {}
-with open(settings_file) as settings_text:
-    for line in settings_text:
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-
-db = odb.dbDatabase.create()
-if odb.read_db(db, source) is None:
-    print(f"cannot read {source}")
+settings = read_settings(settings_file)
+block = read_block(source)
+if isinstance(block, str):
+    print(block)
     sys.exit(1)
-block = db.getChip().getBlock()
+db = block.getDataBase()
 dbu = block.getDbUnitsPerMicron()
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
