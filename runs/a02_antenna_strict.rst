@@ -85,3 +85,26 @@ the layer adjustments set, and was routed again, twice. Rerun on g04's ECO
 input (``9_eco_trunks.odb``, pass 1) with that code, the rounds left
 ``path_data[26]`` as in g04, and both fresh tries left it too. The
 fallback was not kept.
+
+Probe e11 (the buffer fallback, commit d219880): the same rerun with the
+fallback that the ECO now keeps. After the three rounds left
+``path_data[26]``, one ``sg13g2_buf_4`` went beside ``u_path0``'s output
+pin (legalized 7.2 um from it) and took over every load of the net; the
+signal pass then ended with no marker, and ``check_antennas`` found no
+violation. The ECO's own timing of the level was unchanged (setup +0.138 ns
+at slow aged, hold +0.040 ns at fast, as in g04's database). Sign-off and
+the GDS check were not run on this probe's database.
+
+5. Run g06's partition GDS
+==========================
+
+The GDS check on g06's partition (commit 36c0b29, before the address
+diodes; sign-off PASS) flagged three nets, six gate shapes, all at
+``u_bank2``'s address inputs::
+
+    gate in tdl_path at (338,707.495), (338,709.52): ratio 242.0
+    gate in tdl_path at (326.78,699.095), (326.78,701.12): ratio 227.8
+    gate in tdl_path at (350.75,694.86), (350.75,696.46): ratio 218.7
+
+So the cause is not one layout's chance: without diodes at the address
+pins, two or three address nets of each partition exceed the limit.

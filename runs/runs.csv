@@ -61,3 +61,10 @@ g04,2026-12-21,41d8a4e,both,flat checks (make signoff),-0.925,-66.383,-0.209,not
 e09,2026-12-21,c395998 with fresh global routes in the antenna rounds,moose_tdl,eco route (g04 ECO input; 1 antenna net left),not measured,not measured,not measured,not run,not run,not measured
 g05,2026-12-21,c395998,moose_tdl,top rebuilt on g04's partition: signoff PASS,0.179,0.000,0.055,0,0,291270
 g05,2026-12-21,c395998,both,flat checks (g04 partition and g05 top),0.005,0.000,0.037,not run,not run,not measured
+g06,2026-12-21,36c0b29,tdl_path,make signoff (one go): signoff PASS,0.050,0.000,0.046,0,0,335820
+g06,2026-12-21,36c0b29,moose_tdl,make signoff (one go): signoff PASS,0.238,0.000,0.053,0,0,291260
+g06,2026-12-21,36c0b29,both,flat checks (make signoff): pass,0.094,0.000,0.023,not run,not run,not measured
+a02,2026-12-21,dfc514f,moose_tdl,antenna-strict on g05's GDS: 2 partition nets over 200,not run,not run,not run,not run,not run,not measured
+e10,2026-12-21,36c0b29 with a fresh-route antenna fallback,moose_tdl,eco route (g04 ECO input; 1 antenna net left),not measured,not measured,not measured,not run,not run,not measured
+e11,2026-12-21,d219880,moose_tdl,eco route (g04 ECO input; antenna buffer; no net left),0.138,0.000,0.040,not run,not run,not measured
+a02,2026-12-21,dfc514f,both,antenna-strict on g06's GDS: 3 partition nets and 1 top net over 200,not run,not run,not run,not run,not run,not measured
