@@ -401,35 +401,43 @@ worst of each term at each corner.
 ------------
 
 The check passed all 17 items on the views of the partition's layout of
-run o09 (record o09). The largest gaps are listed below.
+run g06, the layout of release 1.0 (record g06). The largest gaps are
+listed below.
 
 =====================  ==================  ==================  =============
 Corner                 Clock-to-output     Setup and hold      Insertion
 =====================  ==================  ==================  =============
-slow_1p08V_125C_aged   1.1 ps of 5.2 ps    0.0 ps of 0.1 ps    0.0 ps
-typ_1p20V_25C          1.1 ps of 4.2 ps    0.0 ps of 0.1 ps    0.0 ps
-fast_1p32V_m40C        1.2 ps of 3.9 ps    0.0 ps of 0.1 ps    0.0 ps
+slow_1p08V_125C_aged   1.2 ps of 5.4 ps    0.0 ps of 0.1 ps    0.0 ps
+typ_1p20V_25C          1.2 ps of 4.4 ps    0.0 ps of 0.1 ps    0.0 ps
+fast_1p32V_m40C        1.3 ps of 4.1 ps    0.0 ps of 0.1 ps    0.0 ps
 =====================  ==================  ==================  =============
 
-The insertion delay at the partition's clock pin is 2.137 to 2.585 ns at
-slow aged, 1.240 to 1.543 ns at typical and 0.850 to 1.078 ns at fast over
+The insertion delay at the partition's clock pin is 2.056 to 2.516 ns at
+slow aged, 1.193 to 1.547 ns at typical and 0.810 to 1.101 ns at fast over
 1,468 sinks, with an ideal edge at the pin; with a 400 ps edge at the pin
-the layout gives 2.302 to 2.749 ns, 1.355 to 1.657 ns and 0.934 to
-1.161 ns. The layout's early clock-to-output time lies up to 68.8 ps
-(slow aged), 46.0 ps (typical) and 36.3 ps (fast) below the late one that
+the layout gives 2.251 to 2.680 ns, 1.335 to 1.660 ns and 0.919 to
+1.184 ns. The layout's early clock-to-output time lies up to 62.1 ps
+(slow aged), 43.0 ps (typical) and 33.7 ps (fast) below the late one that
 the model gives for both, so hold at the chip's inputs fed by the partition
 is read optimistically by up to that much.
 
 12 Sign-off status
 ==================
 
-The partition ``tdl_path`` passes sign-off in run g04, ``make signoff``
-in one go from a clean checkout (setup +0.226 ns, hold +0.064 ns), and its
-release bars pass on that layout. The top ``moose_tdl`` passes sign-off in
-run g05, built alone on g04's partition (setup +0.179 ns, hold +0.055 ns),
-and the flat timing and clock checks over both levels pass there (setup
-+0.005 ns, hold +0.037 ns, clock skew 0.575 ns, insertion 4.347 ns at slow
-aged). The release is not made: the top of g04's own one-go run failed
-its antenna check on one net and its flat checks, and ``make signoff`` has
-not yet passed at both levels in one run. The README lists what is closed
-and what is open, with the run that gave each figure.
+Release 1.0 is the layout of run g06, ``make signoff`` in one go from a
+clean checkout of commit 36c0b29. The partition ``tdl_path`` and the top
+``moose_tdl`` pass sign-off (partition setup +0.050 ns, hold +0.046 ns;
+top setup +0.238 ns, hold +0.053 ns at their own boundaries), the flat
+timing and clock checks over both levels pass (setup +0.094 ns, hold
++0.023 ns, clock skew 0.614 ns and insertion 4.185 ns at slow aged), and
+the release bars pass at both levels.
+
+Not signed off: counted layer by layer on the GDS, three nets into SRAM
+address pins in each partition exceed the kit's antenna ratio of 200
+(242.0, 227.8 and 218.7), and one input net of the top reaches 202.0 at a
+port buffer below its pin on the north edge. Sign-off's antenna check
+passes them, since it leaves out the SRAM pins' own metal. Later layouts
+carry a diode beside each SRAM address pin, which clears the partition's
+nets; they are not release 1.0. The LEF views carry no antenna figures, so
+the chip should check antennas on its merged GDS. The README lists what is
+closed and what is open, with the run that gave each figure.

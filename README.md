@@ -10,31 +10,37 @@ on IHP SG13G2 at 117.5 MHz on the long-life (aged) grade, as four hardened
 
 ![moose_tdl final layout](doc/img/moose_tdl_final.png)
 
-The top at the frozen outline after its ECO stage (run g05, database
+The top at the frozen outline after its ECO stage (run g06, database
 `9_final`): the four partitions in a row along the south edge, the top's
 logic and its routing in the 300 um band above them, and the monitor
 keep-out at the north-east corner. The routed partition is pictured in the
-specification, section 6.2. Pictures are written by `flow/image.tcl` and
-reduced with ImageMagick.
+specification, section 6.2 (`doc/img/tdl_path_final.png`, also from g06).
+Pictures are written by `flow/image.tcl` and reduced with ImageMagick.
 
-**Status: not signed off in one go; the design is not released.** Run
-g04, `make signoff` from a clean clone of commit 41d8a4e with an empty
-build folder, rebuilt both levels from the RTL in 101 minutes: the
-partition `tdl_path` gives SIGNOFF PASS (28 checks, `--record`; setup
-+0.226 ns, hold +0.064 ns) and passes its release bars (30 checks); the
-top `moose_tdl` gives SIGNOFF FAIL on one check, antenna (one net,
-`path_data[26]`, ratio 409.5 against 200 on Metal3), with DRC, LVS,
-timing (setup +0.099 ns, hold +0.051 ns on the partition views) and levels
-passing; and the flat checks over both levels fail (setup -0.925 ns, hold
--0.209 ns, clock skew 1.649 ns), because the top's make had inherited the
-partition's settings, its routed clock balance among them (fixed in commit
-c395998). Run g05 then rebuilt the top alone at commit c395998 on g04's
-partition: SIGNOFF PASS (29 checks, `--record`; setup +0.179 ns, hold
-+0.055 ns), and the flat checks over both levels pass (setup +0.005 ns,
-hold +0.037 ns, skew 0.575 ns, insertion 4.347 ns); its release bars
-pass too (31 checks). So each level now passes sign-off and its release
-bars on the same partition, but not from one run of `make signoff`; that
-run at c395998 or later is the next step, and no tag is made.
+**Status: release 1.0 is commit 36c0b29 (tag `v1.0`); it passes sign-off
+at both levels but is not signed off in full.** Run g06, `make signoff
+SIGNOFF_THREADS=10` from a clean clone of 36c0b29 with an empty build
+folder, rebuilt both levels from the RTL in 6,333 s and ended with status
+0: SIGNOFF PASS for the partition `tdl_path` (28 checks, `--record`; setup
++0.050 ns, hold +0.046 ns) and for the top `moose_tdl` (29 checks,
+`--record`; setup +0.238 ns, hold +0.053 ns), and every own check of the
+run passed (flat setup +0.094 ns, flat hold +0.023 ns, clock skew 0.614 ns,
+insertion 4.185 ns, utilization 50.4%, trunk reports with no exception,
+scan shift and four-state simulation, hand-off views and abstract check).
+The release bars (`signoff run --release`) pass on g06's layouts at both
+levels (30 and 31 checks).
+
+What is not signed off: a layer-by-layer antenna count on the GDS
+(`make antenna-strict`, written after g06 had started and not part of
+`make signoff`) flags, in g06's partition, three nets into SRAM address
+pins over the kit's limit of 200 (ratios 242.0, 227.8 and 218.7; so in each
+of the four partitions), and at the top one input net at 202.0. Sign-off's
+antenna check passes them: the router's check, which it runs, leaves out the
+metal inside an SRAM behind its pin (record a02). The fix, a diode beside
+each SRAM address pin (commit 0fda1e1), was built in run g07 (commit
+d219880), whose partition the GDS count passes; but g07's flat setup check
+failed by 0.133 ns on paths from the input `tick`, so g07 is not the
+release (record g07). Both items are open below.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
 under `rtl/`. The layout uses the outline that the frozen RTL's measured
@@ -45,43 +51,38 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures. The partition's figures come from run g04 (`make signoff` in one
-go at commit 41d8a4e, signed off with `--record` inside it), the top's and
-the flat figures from run g05 (the top rebuilt at commit c395998 on g04's
-partition, signed off with `--record`). Every run is listed in
+figures of run g06 (`make signoff` in one go at commit 36c0b29, both levels
+signed off with `--record` inside it). Every run is listed in
 `runs/runs.csv`, and each record named in the last column is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.226 ns; moose_tdl +0.179 ns (both pass) | g04, g05 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.064 ns; moose_tdl +0.055 ns | g04, g05 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g04, g05 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g04, g05 |
-| Partition utilization | 52% (50% to 54%) | 50.8% of the core less macros and halos (`scripts/utilization.py`) | g04 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g04, g05 |
-| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.575 ns at slow and 0.321 ns at fast over 7,296 sinks, insertion 4.347 ns (passes) | g05 |
-| Flat timing across the hierarchy | no negative slack | setup +0.005 ns in func, +4.302 ns in shift; hold +0.037 ns | g05 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 366 trunk nets, no exception; moose_tdl: 168 trunk nets, no exception | g04, g05 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels, port buffers included | g04, g05 |
-| Static IR drop | 1.25% per level | both levels pass | g04, g05 |
-| DRC, LVS, antennas | no violation | both levels clean in g04 (partition) and g05 (top); g04's own top failed antenna on one net | g04, g05 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.050 ns; moose_tdl +0.238 ns (both pass) | g06 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.046 ns; moose_tdl +0.053 ns | g06 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g06 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g06 |
+| Partition utilization | 52% (50% to 54%) | 50.4% of the core less macros and halos (`scripts/utilization.py`) | g06 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g06 |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.614 ns at slow and 0.362 ns at fast over 7,296 sinks, insertion 4.185 ns (passes) | g06 |
+| Flat timing across the hierarchy | no negative slack | setup +0.094 ns in func, +4.367 ns in shift; hold +0.023 ns | g06 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 243 trunk nets, no exception; moose_tdl: 126 trunk nets, no exception | g06 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels, port buffers included | g06 |
+| Static IR drop | 1.25% per level | both levels pass | g06 |
+| DRC, LVS, antennas (sign-off) | no violation | both levels clean | g06 |
+| Antennas, layer by layer on the GDS (own check) | ratio 200 | fails: 3 partition nets (242.0, 227.8, 218.7) and 1 top net (202.0); g07's partition, with the address diodes, passes | g06, g07, a02 |
 
 ## Closed and open
 
 Closed:
-- The partition `tdl_path` at the frozen outline, built by `make signoff`
-  in one go (run g04, commit 41d8a4e): SIGNOFF PASS (28 checks,
-  `--record`), trunk report with no exception over 366 trunk nets,
-  utilization 50.8%, scan shift simulation. The release bars
-  (`signoff run signoff/tdl_path.toml --release`, from the working
-  checkout with the lock beside it, on g04's layout) give SIGNOFF PASS with
-  30 checks, lock and record among them.
-- The top `moose_tdl` at the frozen outline on g04's partition, rebuilt
-  alone at commit c395998 (run g05): SIGNOFF PASS (29 checks, `--record`),
-  its trunk report with no exception over 168 trunk nets, and the flat
-  checks over both levels (setup +0.005 ns, hold +0.037 ns, skew 0.575 ns,
-  insertion 4.347 ns). The earlier passing pair, o09 and r10 (flat run
-  f04), stands in the records.
+- Both levels at the frozen outline, built by `make signoff` in one go
+  (run g06, commit 36c0b29): SIGNOFF PASS at the partition (28 checks) and
+  the top (29 checks), both with `--record`, and every own check of the run:
+  flat timing and flat clock over both levels, trunk reports with no
+  exception over 243 and 126 trunk nets, utilization 50.4%, scan shift and
+  four-state simulation, hand-off views and abstract check. The release
+  bars on g06's layouts give SIGNOFF PASS with 30 and 31 checks (lock,
+  levels and record among them). Release 1.0 is this commit, with the
+  antenna item below open.
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
   the integration notes (`doc/integration.rst`) and the design-review log
   (`doc/design_review.rst`, R1 to R16).
@@ -153,39 +154,53 @@ Closed:
   notes.
 - The project's own checks: floorplan and scan targets, four-state reset
   simulation, scan shift simulation, trunk report, flat timing, flat clock
-  skew and insertion, partition utilization, pin tables and the abstract
-  check, each seen to fail on a bad input.
+  skew and insertion, partition utilization, pin tables, the abstract
+  check and the layer-by-layer antenna count, each seen to fail on a bad
+  input.
+- A diode cell beside each SRAM address pin of the partition before global
+  routing (commit 0fda1e1, 72 cells): the address pins carry 44 to 85 of
+  antenna ratio in the SRAM's own metal, which the router's check leaves
+  out. Built in run g07, whose partition the GDS count passes (record a02).
+- The ECO's antenna rounds no longer leave a net: one that still breaks the
+  rule after three rounds gets a buffer beside its driver (commit d219880).
+  On g04's ECO input, which had left `path_data[26]` at 409.5, the buffer
+  cleared it and the ECO's timing stayed at setup +0.138 ns and hold
+  +0.040 ns (probe e11); refreshed global routes had not (probes e09, e10).
+  Neither g06 nor g07 needed it.
+- The clock tree stages of both levels share the builder's run, the clock
+  gate buffers, the trunk rule and the stage reports (`flow/clock_tree.tcl`,
+  commit 375d9ec; both levels' tree databases came out byte-identical).
 
 Open:
-- `make signoff` has not yet passed in one go, and release 1.0 is not
-  made. Run g04 (commit 41d8a4e) was the first to run it to its end: the
-  partition passed, but the top failed sign-off on one antenna net and the
-  flat checks failed, since the top's make had inherited the partition's
-  settings (its routed clock balance delayed the partitions' clock pins by
-  1.3 ns); commit c395998 stops that, and run g05 shows the top and the
-  flat checks passing without it. Runs g01 to g03 (commits 6044c40, a717d7c
-  and e005b6a) stalled in the partition ECO's signal pass, where the
-  router's first iteration with at most 100 markers, a "guides tiles"
-  iteration, made one worker of the merged global-route guides along the
-  east column; the mouth keep-out (e005b6a, runs g02 and e08) and the
-  guides cut at gcell lines (41d8a4e, runs g03 and g04) mended it. Next:
-  `make signoff` from a clean checkout of c395998 or later.
-- The ECO's antenna rounds can leave a net that breaks the rule: in g04's
-  top, `path_data[26]` (430 um of Metal3 from `u_path0`'s output to a
-  port-side buffer) kept a ratio of 409.5 against 200 through three diode
-  rounds, and fresh global routes in each round did not mend it (probe
-  e09), while routing that net alone from a fresh global route without a
-  new diode did. Since commit f3a214c the ECO names such nets; g05's top
-  had none.
+- Antennas on the GDS, release 1.0: the layer-by-layer count (`make
+  antenna-strict`) fails on g06's layout with three address nets in each
+  partition (242.0, 227.8, 218.7 against 200) and one top input net
+  (202.0, a port buffer 99 um of Metal4 below its pin on the north edge).
+  Sign-off's antenna check passes both levels: the router's
+  `check_antennas` leaves out an SRAM pin's own metal, given in its LEF as
+  `ANTENNAPARTIALMETALAREA` (record a02), and the kit's deck credits a
+  driver that only a higher metal joins. The partition's nets are mended
+  from commit 0fda1e1 (run g07's partition passes); the top's input net is
+  not. The count is not part of `make signoff`; it runs in about 15 minutes
+  on the top's GDS.
+- Run g07 (commit d219880), the first one-go run with the address diodes,
+  passed sign-off at both levels but failed flat setup by 0.133 ns (7
+  endpoints) on paths from the input `tick`, which the top alone passes
+  with +0.030 ns. The input budget counts from a reference pin at the
+  clock's mean arrival, and the flat session, which also sees the 5,872
+  partition sinks, picks a later one than the top's sign-off (record g07).
+  Not fixed; its scan shift simulation, hand-off and abstract check did
+  not run, since make stops the own checks after a failed prerequisite.
+- The hand-off LEFs carry no antenna figures (`ANTENNAGATEAREA`,
+  `ANTENNADIFFAREA`, partial metal areas), so a chip-level router cannot
+  protect the nets that enter the block; the chip must check antennas on
+  the merged GDS.
 - Synthesis does not repeat exactly: syntheses of one commit give the same
   cells but different internal net numbers in `u_gain` (run g03: two
   variants in five runs in one clone, at 1 or 8 threads, with or without
   address randomization), and every later stage differs with them, so a
   run does not repeat an earlier layout at a fixed thread count. The cause
   is not found.
-- Release bars: `signoff run --release` passes on g04's partition (30
-  checks) and on g05's top (31 checks, lock, levels and record among them); release 1.0 needs the one-go run above, and no
-  tag is made.
 - The top's guides are not applied (runs n02, n03). The register file's
   region stopped the resizer (RSZ-2008: its registers piled up at the
   region's corners); the first combiner level's regions placed, but the
@@ -193,7 +208,7 @@ Open:
   the output stage's region overflowed the band. The register file lies by
   the APB pins unguided.
 - Three of the four top trunks reach their partition clock pin with a short
-  Metal4 jog from the next track (runs r09 and r10; not looked at in g05);
+  Metal4 jog from the next track (runs r09 and r10; not looked at since);
   sign-off's DRC, LVS and routing checks pass with them.
 - The kit has no SRAM view at -40 C: its `fast_1p32V_m55C` view stands in
   for the corner `fast_1p32V_m40C` at both levels.
@@ -201,6 +216,7 @@ Open:
   `apply_pending` never reset in `tdl_path`, `cfg_apply` stuck at 1 in a
   profile load, and `u_commit.load` inverted for the ramp field (equivalent
   in functional mode only).
+
 ## Building and testing
 
 The test command is
@@ -209,7 +225,9 @@ The test command is
 
 which runs the model's tests, the grade script's refusal case, the
 four-state simulation, the check that a make of one level inherits none of
-the other level's settings (`make test-level-env`), `signoff run --only lock,design,bench,coverage,mutants`
+the other level's settings (`make test-level-env`), the layer-by-layer
+antenna count on one-gate layouts that must fail and pass (`make
+test-antenna-strict`), `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the flow through placement and scan stitching of `tdl_path`
 and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
@@ -240,6 +258,13 @@ bad-input cases of those checks (`make test-checks`), and the hand-off
 views of both levels with the partition's abstract check and its
 bad-input cases.
 
+    make antenna-strict LEVEL=tdl_path
+    make antenna-strict LEVEL=moose_tdl
+
+count antenna ratios layer by layer on a level's GDS with a run-time copy
+of the kit's antenna deck (`scripts/antenna_strict.py`; record a02). It is
+run by hand after `make signoff` and is not among its checks.
+
     make handoff LEVEL=tdl_path
     make handoff LEVEL=moose_tdl
     make abstract-check
@@ -264,7 +289,7 @@ under `$PDK_ROOT/ihp-sg13g2`.
 | `model/` | bit-exact Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD and Yosys stages from synthesis to GDS, settings by level, own checks (`checks.mk`) |
-| `scripts/` | grade set-up, floorplan and scan target check, scan shift and four-state simulation, trunk report, flat timing and clock, utilization |
+| `scripts/` | grade set-up, floorplan and scan target check, scan shift and four-state simulation, trunk report, flat timing and clock, utilization, abstract check, antenna count |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
