@@ -99,6 +99,31 @@ if { $::env(DIODE_MACRO_PINS) != "" } {
   puts "Antenna cells beside SRAM pins: [expr { $diodes - $before }]"
 }
 
+# The level's input ports: a chip's wire reaches each of them unseen, and
+# the net inside can already be long. Run g06's top had one input net at a
+# ratio of 202.0 on the GDS (record a02): its port buffer lay 99 um of
+# Metal4 below the pin. With DIODE_INPUT_PORTS set, each input but the
+# clocks gets a diode cell beside its pin, inside the core.
+if { $::env(DIODE_INPUT_PORTS) == 1 } {
+  set before $diodes
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$bterm getIoType] != "INPUT"
+         || [$bterm getName] in $::env(CLOCK_PORTS) } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [$diode_master getWidth]) }]
+    set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [$diode_master getHeight]) }]
+    set diode [odb::dbInst_create $block $diode_master "antenna_[incr diodes]"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+  }
+  puts "Antenna cells beside input ports: [expr { $diodes - $before }]"
+}
+
 if { $diodes > 0 } {
   global_connect
   join_fence_groups

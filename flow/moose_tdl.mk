@@ -22,6 +22,7 @@ PARTITION_STAGE         ?= abstract
 PARTITION_VIEWS          = build/flow/$(BLOCK_LEVEL)/$(if $(filter abstract,$(PARTITION_STAGE)),5_abstract,9_views)
 export BLOCK_MASTER      = tdl_path
 export DIODE_MACRO_PINS  =
+export DIODE_INPUT_PORTS = 1
 export BLOCK_LEFS        = $(PARTITION_VIEWS)/tdl_path.lef
 export BLOCK_LIBS_SLOW   = $(PARTITION_VIEWS)/tdl_path_slow_1p08V_125C_aged.lib
 export BLOCK_LIBS_TYP    = $(PARTITION_VIEWS)/tdl_path_typ_1p20V_25C.lib
@@ -111,7 +112,14 @@ export MAX_ROUTING_LAYER = Metal5
 
 export PLACE_DENSITY     = 0.60
 export GPL_ARGS          = -timing_driven
-export REPAIR_TIMING_ARGS = -repair_tns 100
+# The input and output budgets count from the mean clock arrival at the
+# block's own registers, the partitions' included (integration notes, 2.1).
+# The top's sessions see the partitions as views and take their reference
+# pin for that mean among the top's own sinks; the flat check, which sees
+# every register, read 0.144 ns (g06) and 0.163 ns (g07) less setup slack
+# than the top's sign-off. The top therefore repairs setup to a 0.2 ns
+# margin.
+export REPAIR_TIMING_ARGS = -repair_tns 100 -setup_margin 0.2
 
 # ------------------------------------------------------------------------------
 # Abstract

@@ -52,6 +52,7 @@ export CHANNEL_FLOP_ROWS = 4
 # are tied) get a diode beside the pin before global routing, since the
 # antenna checks leave that metal out.
 export DIODE_MACRO_PINS  = A_ADDR* B_ADDR*
+export DIODE_INPUT_PORTS = 0
 export COLUMN_UNITS      = u_crossbar u_fir u_delay u_write
 export COLUMN_CELLS      = fill_read fill_capture rotate_read rotate_capture
 export CHANNEL_DRIVER    = sg13g2_buf_8
