@@ -108,3 +108,11 @@ diodes; sign-off PASS) flagged three nets, six gate shapes, all at
 
 So the cause is not one layout's chance: without diodes at the address
 pins, two or three address nets of each partition exceed the limit.
+
+6. Runs g07 and after
+=====================
+
+Run g07 (commit d219880, with the address diodes): the GDS check passes on
+its partition and on its top. Commit 5aa143e adds a diode beside each of
+the top's input ports but the clocks (169 cells on g04's top input, largest
+legalizing move 22.3 um) for the input net that g06's top had at 202.0.

@@ -72,10 +72,12 @@ in the README.
 4. Antenna ratios on the GDS
 ============================
 
-``scripts/antenna_strict.py`` on g07's partition GDS, by hand after the
-run::
+``scripts/antenna_strict.py`` on g07's GDS, by hand after the run::
 
-    PASS  antenna-strict: no gate shape flagged
+    tdl_path:   PASS  antenna-strict: no gate shape flagged
+    moose_tdl:  PASS  antenna-strict: no gate shape flagged
 
 The three address nets over the limit in g06's partition (record a02) have
-no counterpart here.
+no counterpart here, and the top's own wiring, partitions and SRAMs
+included, has none either; g06's top input net at 202.0 had no
+counterpart in g07's layout, without a change made for it.

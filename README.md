@@ -38,9 +38,9 @@ of the four partitions), and at the top one input net at 202.0. Sign-off's
 antenna check passes them: the router's check, which it runs, leaves out the
 metal inside an SRAM behind its pin (record a02). The fix, a diode beside
 each SRAM address pin (commit 0fda1e1), was built in run g07 (commit
-d219880), whose partition the GDS count passes; but g07's flat setup check
-failed by 0.133 ns on paths from the input `tick`, so g07 is not the
-release (record g07). Both items are open below.
+d219880), whose partition and top the GDS count passes; but g07's flat
+setup check failed by 0.133 ns on paths from the input `tick`, so g07 is
+not the release (record g07). Both items are open below.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
 under `rtl/`. The layout uses the outline that the frozen RTL's measured
@@ -69,7 +69,7 @@ signed off with `--record` inside it). Every run is listed in
 | Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels, port buffers included | g06 |
 | Static IR drop | 1.25% per level | both levels pass | g06 |
 | DRC, LVS, antennas (sign-off) | no violation | both levels clean | g06 |
-| Antennas, layer by layer on the GDS (own check) | ratio 200 | fails: 3 partition nets (242.0, 227.8, 218.7) and 1 top net (202.0); g07's partition, with the address diodes, passes | g06, g07, a02 |
+| Antennas, layer by layer on the GDS (own check) | ratio 200 | fails: 3 partition nets (242.0, 227.8, 218.7) and 1 top net (202.0); g07's layout, with the address diodes, passes at both levels | g06, g07, a02 |
 
 ## Closed and open
 
@@ -180,9 +180,9 @@ Open:
   `check_antennas` leaves out an SRAM pin's own metal, given in its LEF as
   `ANTENNAPARTIALMETALAREA` (record a02), and the kit's deck credits a
   driver that only a higher metal joins. The partition's nets are mended
-  from commit 0fda1e1 (run g07's partition passes); the top's input net is
-  not. The count is not part of `make signoff`; it runs in about 15 minutes
-  on the top's GDS.
+  from commit 0fda1e1 (run g07's partition and top pass the count); the
+  top's input ports get a diode each from commit 5aa143e. The count is not
+  part of `make signoff`; it runs in about 15 minutes on the top's GDS.
 - Run g07 (commit d219880), the first one-go run with the address diodes,
   passed sign-off at both levels but failed flat setup by 0.133 ns (7
   endpoints) on paths from the input `tick`, which the top alone passes
