@@ -68,3 +68,4 @@ a02,2026-12-21,dfc514f,moose_tdl,antenna-strict on g05's GDS: 2 partition nets o
 e10,2026-12-21,36c0b29 with a fresh-route antenna fallback,moose_tdl,eco route (g04 ECO input; 1 antenna net left),not measured,not measured,not measured,not run,not run,not measured
 e11,2026-12-21,d219880,moose_tdl,eco route (g04 ECO input; antenna buffer; no net left),0.138,0.000,0.040,not run,not run,not measured
 a02,2026-12-21,dfc514f,both,antenna-strict on g06's GDS: 3 partition nets and 1 top net over 200,not run,not run,not run,not run,not run,not measured
+g08,2026-12-21,5aa143e,tdl_path,make signoff (stopped in global route: GRT-0183 on a gated clock net),not measured,not measured,not measured,not run,not run,not measured

@@ -191,6 +191,11 @@ Open:
   partition sinks, picks a later one than the top's sign-off (record g07).
   Not fixed; its scan shift simulation, hand-off and abstract check did
   not run, since make stops the own checks after a failed prerequisite.
+- Run g08 (commit 5aa143e) stopped in the partition's first global route
+  with GRT-0183, a heap underflow in the router's 3D maze routing on a
+  clock net below a clock gate that carries the trunk rule, during the
+  extra iterations to remove overflow (record g08). Runs g04, g06 and g07
+  passed the same stage with the same settings. Not mended.
 - The hand-off LEFs carry no antenna figures (`ANTENNAGATEAREA`,
   `ANTENNADIFFAREA`, partial metal areas), so a chip-level router cannot
   protect the nets that enter the block; the chip must check antennas on
