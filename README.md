@@ -238,8 +238,9 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 9 minutes 35 seconds in a clean clone with an empty HOME (commit
-9ae59b0, `.ci/run`), with the machine otherwise idle.
+took 6 minutes 46 seconds in a clean clone with an empty HOME (commit
+f84a3dd, `.ci/run`), while run g09 used 10 threads of the machine; later
+commits change only records and documents.
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
