@@ -401,43 +401,42 @@ worst of each term at each corner.
 ------------
 
 The check passed all 17 items on the views of the partition's layout of
-run g06, the layout of release 1.0 (record g06). The largest gaps are
+run g09, the layout of release 1.0 (record g09). The largest gaps are
 listed below.
 
 =====================  ==================  ==================  =============
 Corner                 Clock-to-output     Setup and hold      Insertion
 =====================  ==================  ==================  =============
-slow_1p08V_125C_aged   1.2 ps of 5.4 ps    0.0 ps of 0.1 ps    0.0 ps
-typ_1p20V_25C          1.2 ps of 4.4 ps    0.0 ps of 0.1 ps    0.0 ps
-fast_1p32V_m40C        1.3 ps of 4.1 ps    0.0 ps of 0.1 ps    0.0 ps
+slow_1p08V_125C_aged   1.0 ps of 5.3 ps    0.0 ps of 0.1 ps    0.0 ps
+typ_1p20V_25C          1.0 ps of 4.2 ps    0.0 ps of 0.1 ps    0.0 ps
+fast_1p32V_m40C        1.0 ps of 3.9 ps    0.0 ps of 0.1 ps    0.0 ps
 =====================  ==================  ==================  =============
 
-The insertion delay at the partition's clock pin is 2.056 to 2.516 ns at
-slow aged, 1.193 to 1.547 ns at typical and 0.810 to 1.101 ns at fast over
+The insertion delay at the partition's clock pin is 2.206 to 2.615 ns at
+slow aged, 1.300 to 1.586 ns at typical and 0.899 to 1.123 ns at fast over
 1,468 sinks, with an ideal edge at the pin; with a 400 ps edge at the pin
-the layout gives 2.251 to 2.680 ns, 1.335 to 1.660 ns and 0.919 to
-1.184 ns. The layout's early clock-to-output time lies up to 62.1 ps
-(slow aged), 43.0 ps (typical) and 33.7 ps (fast) below the late one that
+the layout gives 2.402 to 2.779 ns, 1.443 to 1.700 ns and 1.009 to
+1.206 ns. The layout's early clock-to-output time lies up to 64.5 ps
+(slow aged), 44.3 ps (typical) and 34.9 ps (fast) below the late one that
 the model gives for both, so hold at the chip's inputs fed by the partition
 is read optimistically by up to that much.
 
 12 Sign-off status
 ==================
 
-Release 1.0 is the layout of run g06, ``make signoff`` in one go from a
-clean checkout of commit 36c0b29. The partition ``tdl_path`` and the top
-``moose_tdl`` pass sign-off (partition setup +0.050 ns, hold +0.046 ns;
-top setup +0.238 ns, hold +0.053 ns at their own boundaries), the flat
-timing and clock checks over both levels pass (setup +0.094 ns, hold
-+0.023 ns, clock skew 0.614 ns and insertion 4.185 ns at slow aged), and
+Release 1.0 is the layout of run g09, ``make signoff`` in one go from a
+clean checkout of commit f84a3dd. The partition ``tdl_path`` and the top
+``moose_tdl`` pass sign-off (partition setup +0.153 ns, hold +0.049 ns;
+top setup +0.312 ns, hold +0.057 ns at their own boundaries), the flat
+timing and clock checks over both levels pass (setup +0.153 ns, hold
++0.026 ns, clock skew 0.433 ns and insertion 4.290 ns at slow aged), and
 the release bars pass at both levels.
 
-Not signed off: counted layer by layer on the GDS, three nets into SRAM
-address pins in each partition exceed the kit's antenna ratio of 200
-(242.0, 227.8 and 218.7), and one input net of the top reaches 202.0 at a
-port buffer below its pin on the north edge. Sign-off's antenna check
-passes them, since it leaves out the SRAM pins' own metal. Later layouts
-carry a diode beside each SRAM address pin, which clears the partition's
-nets; they are not release 1.0. The LEF views carry no antenna figures, so
+Not signed off: counted layer by layer on the GDS, two nets in each
+partition exceed the kit's antenna ratio of 200: a tied SRAM input
+(224.5) and a net of the east column (201.0). Sign-off's antenna check
+passes them, since it leaves out the SRAM pins' own metal. The SRAM
+address pins carry a diode each, and the top's inputs but the clocks a
+diode each beside their pins. The LEF views carry no antenna figures, so
 the chip should check antennas on its merged GDS. The README lists what is
 closed and what is open, with the run that gave each figure.

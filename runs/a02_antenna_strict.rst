@@ -116,3 +116,11 @@ Run g07 (commit d219880, with the address diodes): the GDS check passes on
 its partition and on its top. Commit 5aa143e adds a diode beside each of
 the top's input ports but the clocks (169 cells on g04's top input, largest
 legalizing move 22.3 um) for the input net that g06's top had at 202.0.
+
+Run g09 (commit f84a3dd, with both kinds of diodes; record g09): the count
+flags two other partition nets, a tied SRAM input at 224.5 (its tie cell
+joins the pin's Metal2 only through Metal3) and a net of two gates in the
+east column at 201.0; the top's own wiring passes. So diodes at the address
+pins and the input ports mend the nets that they were put for, and the
+partition can still bring a net over the limit elsewhere, which the router's
+check does not see.

@@ -19,4 +19,5 @@ The net is a clock net below a clock gate, which carries the trunk rule
 The partition's settings and scripts were those of run g07, whose global
 route ended with no overflow; only synthesis, which does not repeat exactly
 (README), can have given g08 another netlist. No workaround was tried: the
-same commit was run again as run g09.
+same flow was run again as run g09 (commit f84a3dd, whose later commits
+change records and documents only), and passed.

@@ -69,3 +69,10 @@ e10,2026-12-21,36c0b29 with a fresh-route antenna fallback,moose_tdl,eco route (
 e11,2026-12-21,d219880,moose_tdl,eco route (g04 ECO input; antenna buffer; no net left),0.138,0.000,0.040,not run,not run,not measured
 a02,2026-12-21,dfc514f,both,antenna-strict on g06's GDS: 3 partition nets and 1 top net over 200,not run,not run,not run,not run,not run,not measured
 g08,2026-12-21,5aa143e,tdl_path,make signoff (stopped in global route: GRT-0183 on a gated clock net),not measured,not measured,not measured,not run,not run,not measured
+g07,2026-12-21,d219880,tdl_path,make signoff (one go): signoff PASS,0.181,0.000,0.043,0,0,338850
+g07,2026-12-21,d219880,moose_tdl,make signoff (one go): signoff PASS,0.030,0.000,0.051,0,0,290740
+g07,2026-12-21,d219880,both,flat checks (make signoff): setup fails,-0.133,-0.821,0.020,not run,not run,not measured
+g09,2026-12-21,f84a3dd,tdl_path,make signoff (one go): signoff PASS,0.153,0.000,0.049,0,0,338840
+g09,2026-12-21,f84a3dd,moose_tdl,make signoff (one go): signoff PASS,0.312,0.000,0.057,0,0,293500
+g09,2026-12-21,f84a3dd,both,flat checks (make signoff): pass,0.153,0.000,0.026,not run,not run,not measured
+a02,2026-12-22,f84a3dd,both,antenna-strict on g07's GDS: pass; on g09's GDS: 2 partition nets over 200,not run,not run,not run,not run,not run,not measured

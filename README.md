@@ -10,37 +10,36 @@ on IHP SG13G2 at 117.5 MHz on the long-life (aged) grade, as four hardened
 
 ![moose_tdl final layout](doc/img/moose_tdl_final.png)
 
-The top at the frozen outline after its ECO stage (run g06, database
+The top at the frozen outline after its ECO stage (run g09, database
 `9_final`): the four partitions in a row along the south edge, the top's
 logic and its routing in the 300 um band above them, and the monitor
 keep-out at the north-east corner. The routed partition is pictured in the
-specification, section 6.2 (`doc/img/tdl_path_final.png`, also from g06).
+specification, section 6.2 (`doc/img/tdl_path_final.png`, also from g09).
 Pictures are written by `flow/image.tcl` and reduced with ImageMagick.
 
-**Status: release 1.0 is commit 36c0b29 (tag `v1.0`); it passes sign-off
-at both levels but is not signed off in full.** Run g06, `make signoff
-SIGNOFF_THREADS=10` from a clean clone of 36c0b29 with an empty build
-folder, rebuilt both levels from the RTL in 6,333 s and ended with status
-0: SIGNOFF PASS for the partition `tdl_path` (28 checks, `--record`; setup
-+0.050 ns, hold +0.046 ns) and for the top `moose_tdl` (29 checks,
-`--record`; setup +0.238 ns, hold +0.053 ns), and every own check of the
-run passed (flat setup +0.094 ns, flat hold +0.023 ns, clock skew 0.614 ns,
-insertion 4.185 ns, utilization 50.4%, trunk reports with no exception,
-scan shift and four-state simulation, hand-off views and abstract check).
-The release bars (`signoff run --release`) pass on g06's layouts at both
+**Status: release 1.0 is commit f84a3dd (tag `v1.0`); it passes sign-off
+and its release bars at both levels, and is not signed off in full.** Run
+g09, `make signoff SIGNOFF_THREADS=10` from a clean clone of f84a3dd with
+an empty build folder, rebuilt both levels from the RTL in 4,876 s and
+ended with status 0: SIGNOFF PASS for the partition `tdl_path` (28 checks,
+`--record`; setup +0.153 ns, hold +0.049 ns) and for the top `moose_tdl`
+(29 checks, `--record`; setup +0.312 ns, hold +0.057 ns), and every own
+check of the run passed (flat setup +0.153 ns, flat hold +0.026 ns, clock
+skew 0.433 ns, insertion 4.290 ns, utilization 50.8%, trunk reports with
+no exception, scan shift and four-state simulation, hand-off views and
+abstract check). The release bars (`signoff run --release`) pass on g09's layouts at both
 levels (30 and 31 checks).
 
-What is not signed off: a layer-by-layer antenna count on the GDS
-(`make antenna-strict`, written after g06 had started and not part of
-`make signoff`) flags, in g06's partition, three nets into SRAM address
-pins over the kit's limit of 200 (ratios 242.0, 227.8 and 218.7; so in each
-of the four partitions), and at the top one input net at 202.0. Sign-off's
-antenna check passes them: the router's check, which it runs, leaves out the
-metal inside an SRAM behind its pin (record a02). The fix, a diode beside
-each SRAM address pin (commit 0fda1e1), was built in run g07 (commit
-d219880), whose partition and top the GDS count passes; but g07's flat
-setup check failed by 0.133 ns on paths from the input `tick`, so g07 is
-not the release (record g07). Both items are open below.
+What is not signed off: a layer-by-layer antenna count on the GDS (`make
+antenna-strict`, an own check run by hand after `make signoff`, not one of
+its checks) flags two nets in the partition, so in each of its four
+copies, over the kit's limit of 200: a tied SRAM input at 224.5 and a net
+of the east column at 201.0 (record g09). Sign-off's antenna check passes
+them; the router's check that it runs leaves out the metal inside an SRAM
+behind its pin (record a02). Both are open below. Earlier one-go runs:
+g06 (commit 36c0b29) passed `make signoff` too, with four nets over the
+limit on the GDS (up to 242.0); g07 failed its flat setup check; g08
+stopped in global routing (GRT-0183).
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
 under `rtl/`. The layout uses the outline that the frozen RTL's measured
@@ -51,38 +50,39 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures of run g06 (`make signoff` in one go at commit 36c0b29, both levels
+figures of run g09 (`make signoff` in one go at commit f84a3dd, both levels
 signed off with `--record` inside it). Every run is listed in
 `runs/runs.csv`, and each record named in the last column is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.050 ns; moose_tdl +0.238 ns (both pass) | g06 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.046 ns; moose_tdl +0.053 ns | g06 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g06 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g06 |
-| Partition utilization | 52% (50% to 54%) | 50.4% of the core less macros and halos (`scripts/utilization.py`) | g06 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g06 |
-| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.614 ns at slow and 0.362 ns at fast over 7,296 sinks, insertion 4.185 ns (passes) | g06 |
-| Flat timing across the hierarchy | no negative slack | setup +0.094 ns in func, +4.367 ns in shift; hold +0.023 ns | g06 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 243 trunk nets, no exception; moose_tdl: 126 trunk nets, no exception | g06 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels, port buffers included | g06 |
-| Static IR drop | 1.25% per level | both levels pass | g06 |
-| DRC, LVS, antennas (sign-off) | no violation | both levels clean | g06 |
-| Antennas, layer by layer on the GDS (own check) | ratio 200 | fails: 3 partition nets (242.0, 227.8, 218.7) and 1 top net (202.0); g07's layout, with the address diodes, passes at both levels | g06, g07, a02 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.153 ns; moose_tdl +0.312 ns (both pass) | g09 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.049 ns; moose_tdl +0.057 ns | g09 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g09 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g09 |
+| Partition utilization | 52% (50% to 54%) | 50.8% of the core less macros and halos (`scripts/utilization.py`) | g09 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g09 |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.433 ns at slow and 0.259 ns at fast over 7,296 sinks, insertion 4.290 ns (passes) | g09 |
+| Flat timing across the hierarchy | no negative slack | setup +0.153 ns in func, +4.574 ns in shift; hold +0.026 ns | g09 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 367 trunk nets, no exception; moose_tdl: 278 trunk nets, no exception | g09 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels, port buffers included | g09 |
+| Static IR drop | 1.25% per level | both levels pass | g09 |
+| DRC, LVS, antennas (sign-off) | no violation | both levels clean | g09 |
+| Antennas, layer by layer on the GDS (own check) | ratio 200 | fails: 2 partition nets (224.5, 201.0); the top's own wiring passes | g09, a02 |
 
 ## Closed and open
 
 Closed:
 - Both levels at the frozen outline, built by `make signoff` in one go
-  (run g06, commit 36c0b29): SIGNOFF PASS at the partition (28 checks) and
+  (run g09, commit f84a3dd): SIGNOFF PASS at the partition (28 checks) and
   the top (29 checks), both with `--record`, and every own check of the run:
   flat timing and flat clock over both levels, trunk reports with no
-  exception over 243 and 126 trunk nets, utilization 50.4%, scan shift and
+  exception over 367 and 278 trunk nets, utilization 50.8%, scan shift and
   four-state simulation, hand-off views and abstract check. The release
-  bars on g06's layouts give SIGNOFF PASS with 30 and 31 checks (lock,
-  levels and record among them). Release 1.0 is this commit, with the
-  antenna item below open.
+  bars on g09's layouts give SIGNOFF PASS with 30 and 31 checks (lock,
+  levels and record among them). Release 1.0 is this commit,
+  with the antenna item below open. Run g06 (commit 36c0b29) had passed
+  the same in one go before the diode and margin changes.
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
   the integration notes (`doc/integration.rst`) and the design-review log
   (`doc/design_review.rst`, R1 to R16).
@@ -160,42 +160,43 @@ Closed:
 - A diode cell beside each SRAM address pin of the partition before global
   routing (commit 0fda1e1, 72 cells): the address pins carry 44 to 85 of
   antenna ratio in the SRAM's own metal, which the router's check leaves
-  out. Built in run g07, whose partition the GDS count passes (record a02).
+  out. g06's three address nets over the limit have no counterpart in g07
+  or g09 (record a02). A diode cell beside each input port of the top but
+  the clocks (commit 5aa143e, 169 cells): g06's top input net at 202.0 has
+  no counterpart in g09.
+- The top repairs setup to a 0.2 ns margin (commit 5aa143e): the input and
+  output budgets count from the mean clock arrival at all the block's
+  registers, which the top's sessions do not see, and the flat check read
+  0.144 and 0.163 ns less slack than the top's sign-off in g06 and g07
+  (g07 failed flat setup by 0.133 ns, record g07). In g09 the top alone has
+  +0.312 ns and the flat check +0.153 ns.
 - The ECO's antenna rounds no longer leave a net: one that still breaks the
   rule after three rounds gets a buffer beside its driver (commit d219880).
   On g04's ECO input, which had left `path_data[26]` at 409.5, the buffer
   cleared it and the ECO's timing stayed at setup +0.138 ns and hold
   +0.040 ns (probe e11); refreshed global routes had not (probes e09, e10).
-  Neither g06 nor g07 needed it.
+  Neither g06, g07 nor g09 needed it.
 - The clock tree stages of both levels share the builder's run, the clock
   gate buffers, the trunk rule and the stage reports (`flow/clock_tree.tcl`,
   commit 375d9ec; both levels' tree databases came out byte-identical).
 
 Open:
 - Antennas on the GDS, release 1.0: the layer-by-layer count (`make
-  antenna-strict`) fails on g06's layout with three address nets in each
-  partition (242.0, 227.8, 218.7 against 200) and one top input net
-  (202.0, a port buffer 99 um of Metal4 below its pin on the north edge).
-  Sign-off's antenna check passes both levels: the router's
-  `check_antennas` leaves out an SRAM pin's own metal, given in its LEF as
-  `ANTENNAPARTIALMETALAREA` (record a02), and the kit's deck credits a
-  driver that only a higher metal joins. The partition's nets are mended
-  from commit 0fda1e1 (run g07's partition and top pass the count); the
-  top's input ports get a diode each from commit 5aa143e. The count is not
-  part of `make signoff`; it runs in about 15 minutes on the top's GDS.
-- Run g07 (commit d219880), the first one-go run with the address diodes,
-  passed sign-off at both levels but failed flat setup by 0.133 ns (7
-  endpoints) on paths from the input `tick`, which the top alone passes
-  with +0.030 ns. The input budget counts from a reference pin at the
-  clock's mean arrival, and the flat session, which also sees the 5,872
-  partition sinks, picks a later one than the top's sign-off (record g07).
-  Not fixed; its scan shift simulation, hand-off and abstract check did
-  not run, since make stops the own checks after a failed prerequisite.
-- Run g08 (commit 5aa143e) stopped in the partition's first global route
-  with GRT-0183, a heap underflow in the router's 3D maze routing on a
-  clock net below a clock gate that carries the trunk rule, during the
-  extra iterations to remove overflow (record g08). Runs g04, g06 and g07
-  passed the same stage with the same settings. Not mended.
+  antenna-strict`) fails on g09's layout with two nets in each partition:
+  a tied SRAM input whose tie cell joins the pin's Metal2, the SRAM's own
+  metal behind the pin included, only through Metal3 (224.5 against 200),
+  and a net of two gates in the east column whose driver joins above
+  Metal4 (201.0). Sign-off's antenna check passes both levels: the
+  router's `check_antennas` leaves out an SRAM pin's own metal, given in
+  its LEF as `ANTENNAPARTIALMETALAREA` (record a02), and the kit's deck
+  credits a driver that only a higher metal joins. The count is not part of
+  `make signoff`; it runs in about 15 minutes on the top's GDS. Not mended.
+- Run g08 (commit 5aa143e, the flow of release 1.0) stopped in the
+  partition's first global route with GRT-0183, a heap underflow in the
+  router's 3D maze routing on a clock net below a clock gate that carries
+  the trunk rule, during the extra iterations to remove overflow (record
+  g08). Run g09 of the same flow passed that stage, so `make signoff` does
+  not pass on every synthesis of the frozen RTL. Not mended.
 - The hand-off LEFs carry no antenna figures (`ANTENNAGATEAREA`,
   `ANTENNADIFFAREA`, partial metal areas), so a chip-level router cannot
   protect the nets that enter the block; the chip must check antennas on
