@@ -65,9 +65,10 @@ session, which sees the 5,872 partition sinks as well, took
 ``u_path2/u_write.write_data[7]$_DFF_P_/CLK`` at 4.036 ns. The budget of
 the top's input ports therefore starts later in the flat check than at
 sign-off, by about the difference between the partitions' sinks and the
-top's own. The reset recovery path into the partitions, which the issue
-names as critical, has +2.338 ns flat. Not fixed in this session; listed
-in the README.
+top's own. The reset recovery path into the partitions, one of the
+setup-critical paths of the design, has +2.338 ns flat. Run g09 carries
+the top's repair to a 0.2 ns setup margin (commit 5aa143e) for this
+miss.
 
 4. Antenna ratios on the GDS
 ============================
