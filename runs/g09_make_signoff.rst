@@ -121,7 +121,7 @@ a diffusion of 0.299 um2 in the channel above ``u_bank0``: a tied SRAM
 input, whose tie cell joins the pin's Metal2, its own metal inside the SRAM
 included, only through Metal3. The second is a net of two gates (0.434 um2)
 in the east column with no diffusion up to Metal4 and Metal2 and Metal3
-running north beyond the traced window. Neither was mended in this session.
+running north beyond the traced window. Neither is mended.
 
 5. Release bars
 ===============
