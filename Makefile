@@ -297,19 +297,28 @@ layouts:
 	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(SIGNOFF_THREADS) gds views
 	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(SIGNOFF_THREADS) PARTITION_STAGE=views gds
 
-# The partition's sign-off runs while the top is laid out (its log goes to
-# build/signoff_tdl_path.log and is printed when it ends); the top's waits
-# for it, since its levels check reads the partition's run.
+# The partition's sign-off and its antenna count run while the top is laid
+# out, and the top's count runs beside the top's sign-off; their logs go to
+# build/ and are printed when they end. The top's sign-off waits for the
+# partition's, since its levels check reads the partition's run.
 .PHONY: signoff-steps
 signoff-steps:
 	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path THREADS=$(SIGNOFF_THREADS) gds views
 	status=0; \
 	signoff run signoff/tdl_path.toml -j $(SIGNOFF_JOBS) --record > build/signoff_tdl_path.log 2>&1 & \
 	partition=$$!; \
+	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path ANTENNA_THREADS=2 antenna-strict > build/antenna_tdl_path.log 2>&1 & \
+	partition_count=$$!; \
 	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl THREADS=$(SIGNOFF_THREADS) PARTITION_STAGE=views gds || status=1; \
+	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl antenna-strict > build/antenna_moose_tdl.log 2>&1 & \
+	top_count=$$!; \
 	wait $$partition || status=1; \
 	cat build/signoff_tdl_path.log; \
 	signoff run signoff/moose_tdl.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	for count in $$partition_count:tdl_path $$top_count:moose_tdl; do \
+	  wait $${count%%:*} || status=1; \
+	  tail -n 20 build/antenna_$${count#*:}.log; \
+	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

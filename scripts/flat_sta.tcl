@@ -328,6 +328,48 @@ if { ![info exists core_summary] } {
 }
 
 # ------------------------------------------------------------------------------
+# Port budget reference
+# ------------------------------------------------------------------------------
+
+# The SDC's budgets of the core clock count from the register nearest the
+# mean arrival of the registers that a session sees. The top's own session
+# sees only the top's registers, so its reference pin, read from its
+# sign-off SDC, is timed here beside this session's own.
+proc midway_arrival { pin clock } {
+  lassign [rising_arrival $pin $clock] early late
+  return [expr { ($early + $late) / 2 - [[sta::find_clock $clock] time rise] }]
+}
+
+set top_sdc [setting FLAT_TOP_REFERENCE_SDC]
+need_file $top_sdc
+set top_reference ""
+set channel [open $top_sdc r]
+foreach line [split [read $channel] "\n"] {
+  if { [string match "*-clock \\\[get_clocks {$core_clock}\\\]*" $line]
+       && [regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> top_reference] } {
+    break
+  }
+}
+close $channel
+if { $top_reference == "" } {
+  stop "no reference pin of $core_clock in $top_sdc"
+}
+set top_pin [sta::find_pin $top_reference]
+if { $top_pin == "NULL" || $top_pin == "" } {
+  stop "reference pin $top_reference of $top_sdc not found"
+}
+set flat_pin [lindex [at_mean_arrival $core_clock] end]
+set flat_reference [get_full_name $flat_pin]
+set top_time  [midway_arrival $top_pin $core_clock]
+set flat_time [midway_arrival $flat_pin $core_clock]
+set reference_rows [list \
+  [format "%-6s %-5s %9.3f  %s" $core_clock top  [ns $top_time]  $top_reference] \
+  [format "%-6s %-5s %9.3f  %s" $core_clock flat [ns $flat_time] $flat_reference]]
+lappend figure_lines "clock $core_clock reference_top [ns $top_time]"
+lappend figure_lines "clock $core_clock reference_flat [ns $flat_time]"
+lappend figure_lines "clock $core_clock reference_shift [ns [expr { $flat_time - $top_time }]]"
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -352,6 +394,9 @@ puts $file [join $clock_rows "\n"]
 puts $file ""
 puts $file "Earliest and latest sinks (late arrival, ns)"
 puts $file [join $extreme_rows "\n"]
+puts $file ""
+puts $file "Port budget reference pins (midway arrival, ns): the top's own session and this one"
+puts $file [join $reference_rows "\n"]
 close $file
 
 foreach group $groups {

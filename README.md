@@ -196,7 +196,17 @@ Open:
   router's 3D maze routing on a clock net below a clock gate that carries
   the trunk rule, during the extra iterations to remove overflow (record
   g08). Run g09 of the same flow passed that stage, so `make signoff` does
-  not pass on every synthesis of the frozen RTL. Not mended.
+  not pass on every synthesis of the frozen RTL. A rebuild of release 1.0
+  (`make signoff SIGNOFF_THREADS=10` in a clean clone of f84a3dd, empty
+  build folder, 15 cores) synthesized 21,754 cells where g09 had 21,750,
+  and stopped 12 minutes in, in the partition's first global route, the
+  same way: after `GRT-0273 Disabled NDR (to reduce congestion)` on
+  `clknet_4_1_0_g_gate[5].u_gate.gated_clk`, on `clknet_4_9_0_clk_regs` and
+  on `delaynet_11_clk`, extra iteration 34 of 100 ended in `GRT-0183 heap
+  underflow during 3D maze routing` on the first of them. So two of five
+  one-go runs of the release flow have stopped there. The routed balance
+  before it (`6_balance`) had already dropped the trunk rule on the same
+  gated net.
 - The hand-off LEFs carry no antenna figures (`ANTENNAGATEAREA`,
   `ANTENNADIFFAREA`, partial metal areas), so a chip-level router cannot
   protect the nets that enter the block; the chip must check antennas on
