@@ -2674,6 +2674,82 @@ module moose_tdl_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: a commit applied while test_mode holds the pending set's gates open
+  // ---------------------------------------------------------------------------
+
+  // In test mode every pending register, TARGET and CLEAR_PARITY load pwdata
+  // at each pclk edge, busy or not. test_mode is raised for the one pclk edge
+  // that falls between the last clk edge before a waiting commit's tick and
+  // the tick's own edge, with a word whose RAMP differs from the one written.
+  // The apply must copy the set as that edge left it.
+  task automatic test_open_gates();
+    localparam logic [31:0] WORD      = 32'h0000_F0B1;
+    localparam real         MARGIN_NS = 2.0;
+    realtime gate_edge;
+    realtime tick_edge;
+    bit      found;
+    bit      accepted;
+    int      previous_applies;
+    int      number;
+
+    stream_mode = 1;
+    bring_up();
+    for (int path = 0; path < 4; path++)
+      write_profile(path, make_profile(6 + 5 * path, 0, 16'h1800, 16'h0600, 0, 1'b1, 1'b0));
+    write_scale(12'h100);
+    apply_now();
+    wait_cycles(30);
+
+    // The word doubles as TARGET, already passed, so the stored target is
+    // the same before and after the gated edge.
+    for (int path = 0; path < 4; path++)
+      write_profile(path, make_profile(9 + 5 * path, 0, 16'h2000, 16'hFA00, 0, 1'b1, 1'b0));
+    previous_applies = apply_count;
+    commit(int'(WORD[15:0]), WORD[16], accepted);
+    if (!accepted)
+      fail("commit refused");
+    #(SEEN_NS + 10.0);
+
+    // pclk edge at least MARGIN_NS from the clk edges on either side
+    found = 1'b0;
+    for (int search = 0; search < 50 && !found; search++) begin
+      @(posedge pclk);
+      gate_edge = $realtime + 2.0 * PCLK_HALF_NS;
+      tick_edge = clk_rise_time + period_ns;
+      while (tick_edge <= gate_edge)
+        tick_edge += period_ns;
+      found = tick_edge - gate_edge >= MARGIN_NS && gate_edge - (tick_edge - period_ns) >= MARGIN_NS;
+    end
+    if (!found)
+      fail("bench: no pclk edge clear of the clk edges");
+    scheduled_tick[0] = cycle + longint'((tick_edge - clk_rise_time) / period_ns);
+    number            = (tick_count + 1) & 16'hFFFF;
+    watch_armed       = 1'b1;
+
+    #1;
+    pwdata    = WORD;
+    test_mode = 1'b1;
+    @(posedge pclk);
+    #1;
+    test_mode = 1'b0;
+    model_register_write(ADDR_SCALE, WORD);
+    for (int path = 0; path < 4; path++) begin
+      model_register_write(delay_address(path), WORD);
+      model_register_write(delay_address(path) + 12'h4, WORD);
+      model_register_write(delay_address(path) + 12'h8, WORD);
+    end
+    commit_target = int'(WORD[15:0]);
+    commit_clear  = WORD[16];
+
+    wait_apply(previous_applies, 10);
+    expect_apply(previous_applies, number);
+    wait_idle_late(1'b1);
+    expect_window();
+    wait_cycles(100);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: scale and enable switched on one apply vector
   // ---------------------------------------------------------------------------
 
@@ -2736,9 +2812,10 @@ module moose_tdl_tb;
       "reset_commit":     test_reset_commit();
       "reset_race":       test_reset_race();
       "apb_reset_commit": test_apb_reset_commit();
+      "open_gates":       test_open_gates();
       "scale_align":      test_scale_align();
 
-      // The bench is held to twelve runs, so the six commit and reset
+      // The bench is held to twelve runs, so the seven commit and reset
       // cases share one, each starting from its own power-up.
       "commit_cases": begin
         chained = 1'b1;
@@ -2747,6 +2824,7 @@ module moose_tdl_tb;
         test_reset_commit();
         test_reset_race();
         test_apb_reset_commit();
+        test_open_gates();
         chained = 1'b0;
         test_scale_align();
       end
