@@ -27,6 +27,14 @@ design,bench,coverage,mutants``) pass at both levels. Coverage is 100% of
 lines and branches at both levels, and the surviving mutants are listed in
 section 3. Gate-level simulation was not run again for these parts.
 
+The part ``open_gates`` of ``commit_cases`` was added after them, also on
+the frozen RTL, and catches the mutant on the ramp load of ``tdl_commit``
+(section 3). The bench, coverage and mutants checks pass with it at both
+levels. The run ``commit_cases`` with it also passes on the synthesized
+and final top netlists of run g09 from all four starting states of the
+gate-level simulation. That was a repeat of the gate-level build of g09
+with the new bench, outside a sign-off run.
+
 The findings, their fixes and the runs that cover them are listed below.
 
 .. list-table::
@@ -246,7 +254,7 @@ Run                    Content
 ``rounding``           products on their rounding boundaries
 ``random``             random traffic, profiles and commits
 ``random_reset``       as ``random``, with resets of either domain
-``commit_cases``       six parts, each from its own power-up: ``late_commit`` (targets
+``commit_cases``       seven parts, each from its own power-up: ``late_commit`` (targets
                        on time and already passed, ``LATE`` read once ``BUSY`` falls and
                        cleared by a core reset, targets across the count wrap, R12),
                        ``reset_release`` (ticks in the first ``clk`` edges after
@@ -255,9 +263,11 @@ Run                    Content
                        waits, R14), ``reset_race`` (a ``COMMIT`` write against a 1 ns
                        ``rst_n`` pulse at twelve release phases, R14),
                        ``apb_reset_commit`` (``presetn`` alone while the
-                       core holds a commit, then a new profile committed, R15) and
-                       ``scale_align`` (scale and enable switched on one apply vector
-                       in mid-traffic, R16)
+                       core holds a commit, then a new profile committed, R15),
+                       ``open_gates`` (a waiting commit applied after a ``pclk``
+                       edge in test mode has reloaded the pending set from
+                       ``pwdata``, section 3) and ``scale_align`` (scale and enable
+                       switched on one apply vector in mid-traffic, R16)
 =====================  ==================================================================
 
 3 Mutant survivors
@@ -267,7 +277,7 @@ The mutants that survived earlier runs of the mutants check are listed below.
 At both levels the bench drives the partition through the top, so every
 mutant is judged at the ports of ``moose_tdl``. A survivor is equivalent when
 no input sequence that the top can apply in functional operation changes an
-output. The sign-off proof does not finish on the three equivalent ones
+output. The sign-off proof does not finish on the two equivalent ones
 within its time, so they still appear as survivors.
 
 .. list-table::
@@ -311,13 +321,21 @@ within its time, so they still appear as survivors.
      - survives, equivalent
    * - ``load`` inverted in the load of ``cfg_ramp`` in ``tdl_commit``
      - top
-     - Equivalent in functional operation. ``cfg_ramp`` then follows
-       ``pending_ramp`` in every cycle but the load, and the partitions read
-       it only with ``cfg_apply``, where it holds the value from the cycle
-       before the load. The pending set does not change from the ``COMMIT``
-       write until after the load, because writes are refused while ``BUSY``
-       is 1 and the first write after ``presetn`` completes after the last
-       edge that can still load (interface section 6.2). With ``test_mode``
-       at 1 the open clock gates of the register file load ``pwdata`` in
-       every ``pclk`` cycle, and no commit outcome is specified there.
-     - survives, equivalent
+     - Not equivalent. ``cfg_ramp`` then follows ``pending_ramp`` in every
+       cycle but the load, and the partitions read it only with
+       ``cfg_apply``, so they take the ramp that was pending one ``clk`` edge
+       before the load edge. In functional operation the pending set is held
+       from the ``COMMIT`` write until after the load, because writes are
+       refused while ``BUSY`` is 1 and the first write after ``presetn``
+       completes after the last edge that can still load (Moose-TDL
+       Interface Specification, section 6.2). In test mode every clock gate
+       is open (section 6.3), so the pending registers load ``pwdata`` at
+       every ``pclk`` edge whatever ``BUSY`` reads, and the apply copies
+       the set as it stands at the load edge. Part ``open_gates`` holds a
+       commit whose target has passed and raises ``test_mode`` for the one
+       ``pclk`` edge that falls between the last two ``clk`` edges before
+       its tick, at least 2 ns from either. The word on ``pwdata`` sets RAMP
+       to 11 where 0 was written, and ``out_data`` is checked in every
+       cycle. The part passes on the RTL, and on a copy with the mutation it
+       fails from the apply vector on.
+     - caught by ``commit_cases``
