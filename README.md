@@ -229,9 +229,8 @@ Open:
 - The kit has no SRAM view at -40 C: its `fast_1p32V_m55C` view stands in
   for the corner `fast_1p32V_m40C` at both levels.
 - Mutant survivors that are argued equivalent in the design review:
-  `apply_pending` never reset in `tdl_path`, `cfg_apply` stuck at 1 in a
-  profile load, and `u_commit.load` inverted for the ramp field (equivalent
-  in functional mode only).
+  `apply_pending` never reset in `tdl_path` and `cfg_apply` stuck at 1 in a
+  profile load.
 
 ## Building and testing
 
