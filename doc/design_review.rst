@@ -192,11 +192,11 @@ The findings, their fixes and the runs that cover them are listed below.
        resets during a commit) and part ``reset_race``. The latter pulses
        ``rst_n`` for 1 ns at twelve release phases against ``clk``, with a
        ``COMMIT`` write that ends on the second ``pclk`` edge after the fall
-       and a tick at every ``clk`` edge from the seventh. At seven of the
-       twelve phases the write ends after the fifth ``clk`` edge, when the
+       and a tick at every ``clk`` edge from the seventh. At six of the
+       twelve phases (bench log of run g09) the write ends after the fifth ``clk`` edge, when the
        core has left reset and sampled an idle request, so the race opens
        in zero-delay simulation. With the core arming on an idle request
-       alone, the part fails at exactly those seven phases (the withdrawn
+       alone, the part fails at those phases (the withdrawn
        commit is applied and ``LATE`` is set).
      - fixed, race reproduced in simulation, bench passes
    * - R15

@@ -314,7 +314,9 @@ period, that is above 6.8 ns.
 With ``test_mode`` at 1 the reset pins of the core, of the APB side and of each
 partition follow the ``rst_n`` and ``presetn`` ports directly, so a value
 shifted through the reset registers never resets a chain. Every clock gate is
-open.
+open, so every pending register and ``TARGET`` load ``pwdata`` at every
+``pclk`` edge, whatever ``BUSY`` reads, and a commit applies the pending set
+as the last ``pclk`` edge before its load left it.
 
 6.4 Several blocks on one reset
 -------------------------------

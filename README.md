@@ -91,7 +91,7 @@ Closed:
   self-checking testbench (`tb/`, twelve runs). Bench, coverage and mutants
   pass at both levels in CI: lines 100% and branches 100% at both levels.
   The `reset_race` part of the `commit_cases` run opens the race of design
-  review R14 at seven of twelve release phases of `rst_n` and fails on a
+  review R14 at six of twelve release phases of `rst_n` and fails on a
   copy of the RTL without the withdrawal handshake. A test-mode reset pulse
   in the `core_reset` run catches a lost reset of `sample_valid`.
 - The floorplan at the frozen outline (runs n01 and n02): 70 um SRAM pin
