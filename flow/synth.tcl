@@ -70,6 +70,11 @@ setundef -zero
 splitnets
 opt_clean -purge
 
+# Both splitnets add their wires in the order of their heap addresses, which
+# changes from run to run, and the enumeration below numbers wires in module
+# order. Every module is sorted by name first, so that the netlist repeats.
+sort
+
 # One tie cell of each kind per module; the floorplan splits them to the
 # fanout limit.
 hilomap -singleton \
