@@ -169,6 +169,114 @@ proc buffer_clock_gates { } {
   return $gate_buffers
 }
 
+# Trunks cannot run north or south over a bank (its obstructions reach
+# Metal4, and Metal5 runs east-west), so a clock net whose pins lie on both
+# sides of a bank has no pattern route. The global router then looks for the
+# detour through the east column in its overflow iterations, drops the trunk
+# rule to do so (GRT-0273), and has crashed there twice (GRT-0183). The loads
+# in each far gap move behind a buffer in the column at that gap, so every
+# clock net runs along its gap and the column only.
+proc gap_span { gap } {
+  set block [ord::get_db_block]
+  lassign [bank_layout] edge boxes
+  set core [$block getCoreArea]
+  set floor [expr { $gap == 0 ? [$core yMin] : [lindex $boxes [expr { $gap - 1 }] 1] }]
+  set ceiling [expr { $gap == [llength $boxes] ? [$core yMax] : [lindex $boxes $gap 0] }]
+  return [list $floor $ceiling]
+}
+
+proc bridge_site { gap y } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [bank_layout] edge boxes
+  lassign [gap_span $gap] floor ceiling
+  set margin [expr { 8 * $dbu }]
+  set y [expr { min(max($y, $floor + $margin), $ceiling - 2 * $margin) }]
+  return [list [expr { $edge + 20 * $dbu }] $y]
+}
+
+# The builder strings its delay buffers along the straight line from a
+# parent to its subtree, so one can land beyond a bank from both its driver
+# and its loads. Such a buffer moves back into their gap, to their centre.
+proc rehome_clock_buffers { port } {
+  lassign [bank_layout] edge boxes
+  if { $edge == 0 } {
+    return 0
+  }
+  set moved 0
+  foreach net [tree_nets $port 1] {
+    set driver [driver_iterm $net]
+    if { $driver == "NULL" || ![is_clock_buffer [$driver getInst]] } {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set pins [list [driver_iterm $input]]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend pins $iterm
+      }
+    }
+    if { [lindex $pins 0] == "NULL" || [lsearch -exact [lmap pin $pins {in_column $pin $edge}] 1] >= 0 } {
+      continue
+    }
+    set gaps [lsort -unique [lmap pin $pins {bank_gap $pin $boxes}]]
+    if { [llength $gaps] != 1 || [bank_gap $driver $boxes] == $gaps } {
+      continue
+    }
+    set x [expr { [tcl::mathop::+ {*}[lmap pin $pins {lindex [$pin getAvgXY] 1}]] / [llength $pins] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap pin $pins {lindex [$pin getAvgXY] 2}]] / [llength $pins] }]
+    lassign [gap_span $gaps] floor ceiling
+    set margin [expr { 8 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+    $buffer setLocation $x [expr { min(max($y, $floor + $margin), $ceiling - 2 * $margin) }]
+    incr moved
+  }
+  puts "Clock buffers moved back to their gap: $moved"
+  return $moved
+}
+
+proc bridge_bank_crossings { port master_name } {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  lassign [bank_layout] edge boxes
+  if { $edge == 0 } {
+    return 0
+  }
+  set bridges 0
+  foreach net [tree_nets $port 1] {
+    set driver [driver_iterm $net]
+    if { $driver == "NULL" || [in_column $driver $edge] } {
+      continue
+    }
+    set home [bank_gap $driver $boxes]
+    set far [dict create]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && ![in_column $iterm $edge] && [bank_gap $iterm $boxes] != $home } {
+        dict lappend far [bank_gap $iterm $boxes] $iterm
+      }
+    }
+    dict for {gap iterms} $far {
+      set y [expr { [tcl::mathop::+ {*}[lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]] / [llength $iterms] }]
+      while { [$block findInst clkbuf_bridge_[incr ::bridge_count]] != "NULL" } {
+      }
+      set bridge [odb::dbInst_create $block $master clkbuf_bridge_$::bridge_count]
+      set out [odb::dbNet_create $block clknet_bridge_$::bridge_count]
+      $out setSigType CLOCK
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$bridge findITerm A] connect $net
+      [$bridge findITerm X] connect $out
+      $bridge setLocation {*}[bridge_site $gap $y]
+      $bridge setPlacementStatus PLACED
+      incr bridges
+    }
+  }
+  puts "Clock nets bridged through the column: $bridges buffers"
+  return $bridges
+}
+set ::bridge_count 0
+
 # Trunks route at double the kit's minimum width and spacing on Metal4 and
 # Metal5. The rule goes on last, since repair on nets that carry one has
 # stopped with ODB-0445 and GRT-0183 on this kit.

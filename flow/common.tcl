@@ -228,6 +228,41 @@ proc string_matches { patterns name } {
 # Nets across the banks
 # ------------------------------------------------------------------------------
 
+# The banks' east edge and the gaps between them. A gap is counted by the
+# banks below it: 0 south of the first bank, and the band above the last.
+proc bank_layout { } {
+  set block [ord::get_db_block]
+  set edge 0
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set edge [expr { max($edge, [[$inst getBBox] xMax]) }]
+      lappend boxes [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+    }
+  }
+  return [list $edge [lsort -integer -index 0 $boxes]]
+}
+
+# A macro pin is counted in the gap that its edge faces
+proc bank_gap { iterm boxes } {
+  lassign [$iterm getAvgXY] found x y
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    set y [expr { $y - 2 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  }
+  set gap 0
+  foreach box $boxes {
+    if { $y > [lindex $box 0] } {
+      incr gap
+    }
+  }
+  return $gap
+}
+
+proc in_column { iterm edge } {
+  lassign [$iterm getAvgXY] found x y
+  return [expr { $x >= $edge }]
+}
+
 # A repair buffer that lands in one pin channel and drives pins in another
 # leaves a net that no layer can route over the banks. Such a driver moves
 # into the column east of the banks, level with the middle of its pins.
@@ -235,18 +270,10 @@ proc string_matches { patterns name } {
 proc mend_bank_crossings { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set edge 0
-  set floors {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] } {
-      set edge [expr { max($edge, [[$inst getBBox] xMax]) }]
-      lappend floors [[$inst getBBox] yMin]
-    }
-  }
+  lassign [bank_layout] edge boxes
   if { $edge == 0 } {
     return 0
   }
-  set floors [lsort -integer $floors]
   set column [expr { $edge + 10 * $dbu }]
   set moved 0
   foreach net [$block getNets] {
@@ -260,17 +287,9 @@ proc mend_bank_crossings { } {
       if { [$iterm isOutputSignal] } {
         set driver [$iterm getInst]
       }
-      lassign [$iterm getAvgXY] found x y
-      if { $x < $edge && ![[[$iterm getInst] getMaster] isBlock] } {
-        # The gap between banks that holds the pin: its count of banks below
-        set gap 0
-        foreach floor $floors {
-          if { $y > $floor } {
-            incr gap
-          }
-        }
-        lappend gaps $gap
-        lappend ys $y
+      if { ![in_column $iterm $edge] && ![[[$iterm getInst] getMaster] isBlock] } {
+        lappend gaps [bank_gap $iterm $boxes]
+        lappend ys [lindex [$iterm getAvgXY] 2]
       }
     }
     if { $driver == "" || [llength [lsort -unique $gaps]] < 2

@@ -56,6 +56,14 @@ set gate_buffers [buffer_clock_gates]
 
 join_fence_groups
 
+# ------------------------------------------------------------------------------
+# Bank crossings
+# ------------------------------------------------------------------------------
+
+rehome_clock_buffers clk
+bridge_bank_crossings clk sg13g2_buf_8
+global_connect
+join_fence_groups
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -241,6 +249,20 @@ set sram_tries   5
 set sram_master  [[ord::get_db] findMaster sg13g2_buf_8]
 set sram_windows [dict create]
 set ungated_nets [tree_nets clk 0]
+
+# The head goes beside its tree net's driver, or into the column at the
+# tail's gap where the driver lies in another gap
+proc head_site { driver tail x y } {
+  lassign [bank_layout] edge boxes
+  set gap [bank_gap [$tail findITerm A] $boxes]
+  if { ![in_column $driver $edge] && [bank_gap $driver $boxes] != $gap } {
+    return [bridge_site $gap $y]
+  }
+  set box [$driver getBBox]
+  set step [expr { 10 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  return [list [expr { [$box xCenter] + ($x > [$box xCenter] ? $step : -$step) }] \
+               [expr { [$box yCenter] + ($y > [$box yCenter] ? $step : -$step) }]]
+}
 foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
   set captures {}
   set capture_pins {}
@@ -305,13 +327,10 @@ foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
   set away  [expr { 8 * $dbu }]
   $tail setLocation $x [expr { $y - [$macro yMin] < [$macro yMax] - $y ? $y - $away - 4 * $dbu : $y + $away }]
   $tail setPlacementStatus PLACED
-  set step [expr { 10 * $dbu }]
   set best {}
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr { $sram_tries - 1 }]] {
     lassign $candidate miss parent driver
-    set box [$driver getBBox]
-    $head setLocation [expr { [$box xCenter] + ($x > [$box xCenter] ? $step : -$step) }] \
-                      [expr { [$box yCenter] + ($y > [$box yCenter] ? $step : -$step) }]
+    $head setLocation {*}[head_site $driver $tail $x $y]
     $head setPlacementStatus PLACED
     [$head findITerm A] connect $parent
     estimate_parasitics -placement
@@ -322,15 +341,14 @@ foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
     [$head findITerm A] disconnect
   }
   lassign $best miss parent driver
-  set box [$driver getBBox]
-  $head setLocation [expr { [$box xCenter] + ($x > [$box xCenter] ? $step : -$step) }] \
-                    [expr { [$box yCenter] + ($y > [$box yCenter] ? $step : -$step) }]
+  $head setLocation {*}[head_site $driver $tail $x $y]
   [$head findITerm A] connect $parent
   estimate_parasitics -placement
   dict set sram_windows [$inst getName] $capture_pins
   puts [format "%-16s captures %.3f to %.3f ns, aim %.3f, clocked at %.3f from %s" \
     [$inst getName] $earliest $latest $target [arrival [lindex $pins 1]] [$parent getName]]
 }
+bridge_bank_crossings clk sg13g2_buf_8
 global_connect
 join_fence_groups
 detailed_placement
