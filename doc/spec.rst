@@ -680,3 +680,37 @@ delay ahead of the top register and cover its hold time. The partition keeps 3.2
 or a clock-to-Q time, so both sides can absorb the clock skew between the
 levels. These budgets are set in the partition's constraints and are checked
 with flat timing across the hierarchy.
+
+11.1 Top port budgets and the setup margin
+------------------------------------------
+
+The top's input and output budgets count from the register whose clock
+arrival is nearest the mean arrival of the registers that a timing session
+sees (integration notes, section 2.1). The top's own sessions see the
+partitions as timing views, so they take that pin among the top's registers.
+The flat check sees every register, 5,872 of the 7,296 core clock sinks
+inside the partitions, and takes a pin whose clock arrives later. Every
+budget of a top input or output port therefore starts later in the flat
+check than at the top's sign-off, and its setup slack is smaller by the
+difference of the two pins' arrivals. The flat check times both pins and
+reports the difference on every run (``reference_shift`` in its figures).
+The table below gives the two pins at the slow corner, midway between their
+early and late arrivals, from the flat check of commit 4de828a rerun on the
+layouts of runs g07 and g09.
+
+===  ===========================================  ========  ==================================================  ========  ========
+Run  Top's reference pin                          Arrival   Flat check's reference pin                          Arrival   Shift
+===  ===========================================  ========  ==================================================  ========  ========
+g07  ``u_commit.cfg_ramp[3]$_DFFE_PN0P_/CLK``     3.659 ns  ``u_path2/u_write.write_data[7]$_DFF_P_/CLK``       3.817 ns  0.158 ns
+g09  ``u_commit.cfg_gain_q[53]$_DFFE_PN0P_/CLK``  3.782 ns  ``u_path3/u_crossbar.sample_line[79]$_DFF_P_/CLK``  3.868 ns  0.086 ns
+===  ===========================================  ========  ==================================================  ========  ========
+
+In run g07 the top repaired setup to no margin, passed its sign-off with
++0.030 ns on the ``tick`` input and failed the flat check with -0.133 ns on
+the same paths, 0.163 ns apart, the shift of 0.158 ns and 5 ps more. The top
+therefore repairs setup to a margin of 0.2 ns: the larger measured shift,
+plus 0.04 ns for the difference between the flow's last timing and
+sign-off's. The shift follows the top's tree, which balances the top's
+registers against the partitions' insertion delay, so a rebuilt tree can
+move it. A run whose shift exceeds the margin is seen in the flat check's
+figures.

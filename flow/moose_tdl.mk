@@ -112,13 +112,10 @@ export MAX_ROUTING_LAYER = Metal5
 
 export PLACE_DENSITY     = 0.60
 export GPL_ARGS          = -timing_driven
-# The input and output budgets count from the mean clock arrival at the
-# block's own registers, the partitions' included (integration notes, 2.1).
-# The top's sessions see the partitions as views and take their reference
-# pin for that mean among the top's own sinks; the flat check, which sees
-# every register, read 0.144 ns (g06) and 0.163 ns (g07) less setup slack
-# than the top's sign-off. The top therefore repairs setup to a 0.2 ns
-# margin.
+# The top's sessions take the reference pin of the port budgets among the
+# top's own registers, and the flat check among all of them, so the flat
+# check's budgets start later. The setup margin covers that shift
+# (specification, section 11.1).
 export REPAIR_TIMING_ARGS = -repair_tns 100 -setup_margin 0.2
 
 # ------------------------------------------------------------------------------
