@@ -555,11 +555,15 @@ at or below 5.1 ns, and the skew at or below 0.7 ns, over all core registers
 and macro clock pins, measured flat across both levels.
 
 A trunk cannot run north or south over a bank: the SRAM obstructs Metal1 to
-Metal4, and Metal5 runs east and west. A trunk into an SRAM pin channel
-therefore runs to the west edge or the east column and back along the
-channel, two to four times its pins' bounding box (run k03). The partition's
-tree is balanced on globally routed estimates, which see that detour, after
-the tree builder's own balance on straight-line estimates. The trunks are
+Metal4, and Metal5 runs east and west. No clock net of the partition has
+pins on both sides of a bank. A buffer that the tree builder leaves beyond a
+bank from its driver and loads moves back into their gap, and the loads of a
+tree net that lie in another gap than its driver move behind a buffer in the
+east column, 20 um east of the banks and level with them (run k04). A trunk
+into an SRAM pin channel therefore runs along the channel to the column and
+through the column, two to four times its pins' bounding box (run k03). The
+partition's tree is balanced on globally routed estimates, which see that
+detour, after the tree builder's own balance on straight-line estimates. The trunks are
 detail-routed first, alone on Metal4 and Metal5, and the other nets around
 them. The ECO stage keeps that order. A trunk that the signal route leaves a
 marker against, or that takes an antenna diode, loses its wire and is routed
