@@ -77,3 +77,5 @@ g09,2026-12-21,f84a3dd,moose_tdl,make signoff (one go): signoff PASS,0.312,0.000
 g09,2026-12-21,f84a3dd,both,flat checks (make signoff): pass,0.153,0.000,0.026,not run,not run,not measured
 a02,2026-12-22,f84a3dd,both,antenna-strict on g07's GDS: pass; on g09's GDS: 2 partition nets over 200,not run,not run,not run,not run,not run,not measured
 k04,2026-12-22,61ac3e1,tdl_path,clock tree to global route on g09's placement: no clock net across a bank; balance and global route without GRT-0273 (36 extra iterations),not run,not run,not run,0,not run,not measured
+s02,2026-12-22,bb4c7aa,both,synth repeat: 3 pairs of clean clones at two paths give one netlist per level (before: 3 variants in 14 partition runs and 6 in 6 top runs),not run,not run,not run,not run,not run,not measured
+s02,2026-12-22,bb4c7aa,tdl_path,place to global route in two clean clones: every stage database byte-identical,-0.157,-2.080,0.052,0,not run,not measured

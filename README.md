@@ -179,6 +179,13 @@ Closed:
 - The clock tree stages of both levels share the builder's run, the clock
   gate buffers, the trunk rule and the stage reports (`flow/clock_tree.tcl`,
   commit 375d9ec; both levels' tree databases came out byte-identical).
+- Synthesis repeats exactly (commit bb4c7aa, record s02). `splitnets` adds
+  its wires in the order of their heap addresses, which changed the
+  generated net numbers from run to run, and the design is now sorted by
+  name before those numbers are given. Three pairs of syntheses in clean
+  clones at two paths gave one netlist per level, with the cells of g09,
+  and the partition's stages up to global routing came out byte-identical
+  in two clones.
 
 Open:
 - Antennas on the GDS, release 1.0: the layer-by-layer count (`make
@@ -211,12 +218,9 @@ Open:
   `ANTENNADIFFAREA`, partial metal areas), so a chip-level router cannot
   protect the nets that enter the block; the chip must check antennas on
   the merged GDS.
-- Synthesis does not repeat exactly: syntheses of one commit give the same
-  cells but different internal net numbers in `u_gain` (run g03: two
-  variants in five runs in one clone, at 1 or 8 threads, with or without
-  address randomization), and every later stage differs with them, so a
-  run does not repeat an earlier layout at a fixed thread count. The cause
-  is not found.
+- `make signoff` has not been run on the repeatable netlists of commit
+  bb4c7aa (record s02). They hold g09's cells with other net numbers, so
+  their layout differs from g09's.
 - The top's guides are not applied (runs n02, n03). The register file's
   region stopped the resizer (RSZ-2008: its registers piled up at the
   region's corners); the first combiner level's regions placed, but the
