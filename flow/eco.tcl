@@ -221,7 +221,9 @@ proc clear_channel_mouths { cells_before } {
 # A buffer moved off the banks can leave a long net into it, which the
 # repair did not see: a buf_1 drove the moved place9716 over 780 um at
 # 1.18 ns (run o07). A weaker buffer that now drives a moved cell more than
-# 300 um away becomes sg13g2_buf_8.
+# 300 um away becomes sg13g2_buf_8. Any other driver gets a sg13g2_buf_8
+# beside it for that cell: a scan flip-flop drove the moved place9821 over
+# 470 um at 0.909 ns in run g10.
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
@@ -246,15 +248,25 @@ foreach inst [$block getInsts] {
       }
       set source [$pin getInst]
       lassign [$source getLocation] source_x source_y
-      if { [regexp {^sg13g2_buf_[124]$} [[$source getMaster] getName]]
-           && abs($source_x - $x) + abs($source_y - $y) > $reach } {
+      if { abs($source_x - $x) + abs($source_y - $y) <= $reach } {
+        continue
+      }
+      if { [regexp {^sg13g2_buf_[124]$} [[$source getMaster] getName]] } {
         $source swapMaster $strong
+        incr raised
+      } elseif { ![string match sg13g2_buf_* [[$source getMaster] getName]] && ![[$source getMaster] isBlock] } {
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [$pin getAvgXY] found pin_x pin_y
+        insert_buffer -buffer_cell sg13g2_buf_8 \
+          -load_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] \
+          -location [list [expr { $pin_x / double($dbu) }] [expr { $pin_y / double($dbu) }]] \
+          -buffer_name eco_reach
         incr raised
       }
     }
   }
 }
-puts "Drivers raised for moved buffers: $raised"
+puts "Drivers raised or buffered for moved buffers: $raised"
 
 # Only new, resized and moved cells may move: every other cell is locked
 # while they are legalized.

@@ -98,21 +98,27 @@ proc put_delay_buffer { net iterms master_name x y } {
 }
 set ::route_balance_count 0
 
-# One pass: returns the number of buffers put in. Registers on one net share
-# a buffer; a tree buffer or clock gate gets its own.
+# One pass: returns the number of buffers put in. Registers on one net in
+# one gap between banks, or in the east column, share a buffer; a tree
+# buffer or clock gate gets its own. One buffer for a net's registers in the
+# column and in a channel drove 320 um of leaf in run g10, 156 ps at typical
+# against sign-off's 150 ps.
 proc balance_pass { port window sram_lead master rule } {
   set block [ord::get_db_block]
   set root [[$block findBTerm $port] getNet]
   set latest [dict create]
   set aim [subtree_latest $root $sram_lead latest]
+  lassign [bank_layout] edge boxes
   set groups [dict create]
   foreach entry [early_pins $root $aim $window latest] {
     lassign $entry net iterm
     set inst [$iterm getInst]
     if { [is_clock_buffer $inst] || [is_clock_gate $inst] } {
       dict lappend groups "[$net getName] [$iterm getId]" $iterm
+    } elseif { $edge != 0 && [in_column $iterm $edge] } {
+      dict lappend groups "[$net getName] sinks column" $iterm
     } else {
-      dict lappend groups "[$net getName] sinks" $iterm
+      dict lappend groups "[$net getName] sinks [expr { $edge == 0 ? 0 : [bank_gap $iterm $boxes] }]" $iterm
     }
   }
   set count 0
