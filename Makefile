@@ -93,7 +93,7 @@ $(eval $(call stamp_rule,synth,$(RTL_FILES) flow/synth.tcl,flow/$(LEVEL).mk))
 $(eval $(call stamp_rule,floorplan,flow/floorplan.py flow/session.py $(PIN_TABLE) $(FLOORPLAN_EXTRA)))
 $(eval $(call stamp_rule,pdn,flow/pdn.tcl))
 $(eval $(call stamp_rule,place,flow/place.tcl $(SDC_FILE)))
-$(eval $(call stamp_rule,abstract,flow/abstract.tcl))
+$(eval $(call stamp_rule,abstract,flow/abstract.tcl scripts/lef_antenna.py scripts/flow_inputs.py))
 $(eval $(call stamp_rule,cts,$(CTS_SCRIPT) flow/clock_tree.tcl $(SDC_FILE)))
 $(eval $(call stamp_rule,global_route,flow/global_route.tcl flow/clock_balance.tcl flow/routed_balance.tcl flow/clock_tree.tcl flow/timing_session.tcl flow/route.mk))
 $(eval $(call stamp_rule,route,flow/route.tcl flow/route_trunks.tcl flow/trunk_route.tcl flow/timing_session.tcl flow/route.mk))
@@ -164,6 +164,8 @@ $(ROUTED_VIEWS) &: $(OUT)/9_final.odb $(OUT)/9_final.gds $(STAMPS)/abstract.sha
 	  $(call STAGE_RUN,9_views_$$corner) env CORNER=$$corner ABSTRACT_SOURCE=9_final ABSTRACT_NAME=9_views \
 	    $(OPENROAD) -no_init -exit flow/abstract.tcl 2>&1 | tee $(LOGS)/9_views_$$corner.log; \
 	done
+	$(OPENROAD) -python -exit scripts/lef_antenna.py $(OUT)/9_final.odb --lef $(OUT)/9_views/$(DESIGN_NAME).lef \
+	  --macro-lefs "$(MACRO_LEFS) $(BLOCK_LEFS)" 2>&1 | tee $(LOGS)/9_views_antenna.log
 	cp $(OUT)/9_final.gds $(OUT)/9_views/$(DESIGN_NAME).gds
 endif
 

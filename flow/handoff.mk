@@ -37,6 +37,13 @@ handoff:
 	    || { tail -n 20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
 	  tail -n 1 $(HANDOFF_WORK)/$$corner.log; \
 	done
+
+# Antenna figures of each signal pin, counted on the routed database. At the
+# top they include the partition pins' own figures from the partition LEF.
+	$(OPENROAD) -python -exit scripts/lef_antenna.py $(OUT)/9_final.odb --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	  --macro-lefs "$(MACRO_LEFS) $(BLOCK_LEFS)" > $(HANDOFF_WORK)/antenna.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_WORK)/antenna.log; exit 1; }
+	grep '^lef_antenna' $(HANDOFF_WORK)/antenna.log
 	cp $(OUT)/9_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	for mode in $(HANDOFF_MODES); do \
 	  cp constraints/$(DESIGN_NAME).$$mode.sdc $(HANDOFF_DIR)/$(DESIGN_NAME).$$mode.sdc; \
