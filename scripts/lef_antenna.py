@@ -25,6 +25,10 @@ DECIMALS = 4
 # (ANTENNACUMDIFFAREARATIO PWL, first knee)
 DIFFUSION_KNEE_UM2 = 0.16
 
+# A wire entry's opcode under the mask 0x1F; 14 is a patch (RECT)
+OPCODE_MASK = 0x1F
+RECT_OPCODE = 14
+
 
 def stop(message):
     print(f"LEF-ANTENNA-ERROR: {message}")
@@ -104,7 +108,7 @@ def wire_shapes(net):
     # The path iterator leaves out the router's patches (RECT entries). Each
     # is given relative to the last point of its path, and its four values
     # are the data of its entry and of the three operands that follow it.
-    rect_entries = [index for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == 14]
+    rect_entries = [index for index in range(wire.length()) if wire.getOpcode(index) & OPCODE_MASK == RECT_OPCODE]
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     point = None
@@ -179,6 +183,10 @@ def macro_areas(iterm):
         stop(f"{iterm.getInst().getName()}/{mterm.getName()}: no pin {mterm.getName()} of {master} "
              f"in the macro LEFs ({arguments.macro_lefs or 'none given'})")
     figures = macro_figures[master][mterm.getName()]
+    for keyword in ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA"):
+        for layer in figures.get(keyword, {}):
+            if tech.findLayer(layer) is None:
+                stop(f"{master}/{mterm.getName()}: {keyword} on layer '{layer}', which the technology lacks")
     gate = max(figures.get("ANTENNAGATEAREA", {"-": 0.0}).values())
     diff = max(figures.get("ANTENNADIFFAREA", {"-": 0.0}).values())
     built_gate, built_diff = cell_areas(mterm)
