@@ -91,7 +91,7 @@ ABSTRACT_VIEWS = build/handoff/tdl_path
 ABSTRACT_WORK  = build/handoff/work/tdl_path
 ABSTRACT_TESTS = $(ABSTRACT_WORK)/tests
 ABSTRACT_CHECK = $(PYTHON) scripts/abstract_check.py --design tdl_path --odb $(ABSTRACT_ODB) \
-  --model-sdc $(ABSTRACT_WORK)/tdl_path_model.sdc --openroad $(OPENROAD) --sta $(STA)
+  --model-sdc $(ABSTRACT_WORK)/tdl_path_model.sdc --macro-lefs "$(MACRO_LEFS)" --openroad $(OPENROAD) --sta $(STA)
 
 abstract-check:
 	test $(LEVEL) = tdl_path || { echo "abstract-check: the check covers the partition (LEVEL=tdl_path)"; exit 1; }
@@ -107,12 +107,13 @@ test-abstract-check:
 	$(ABSTRACT_CHECK) --views $(ABSTRACT_VIEWS) --work $(ABSTRACT_TESTS)/clean \
 	  --corners slow_1p08V_125C_aged > $(ABSTRACT_TESTS)/clean.log 2>&1 \
 	  || { tail -n 5 $(ABSTRACT_TESTS)/clean.log; echo "test-abstract-check: the clean views failed"; exit 1; }
-	for case in arc setup latency pin; do \
+	for case in arc setup latency pin antenna; do \
 	  case $$case in \
-	    arc)     item="clock-to-output" only=timing ;; \
-	    setup)   item="setup at inputs" only=timing ;; \
-	    latency) item="clock latency"   only=timing ;; \
-	    pin)     item="lef pin layers"  only=lef ;; \
+	    arc)     item="clock-to-output"     only=timing ;; \
+	    setup)   item="setup at inputs"     only=timing ;; \
+	    latency) item="clock latency"       only=timing ;; \
+	    pin)     item="lef pin layers"      only=lef ;; \
+	    antenna) item="lef antenna figures" only=lef ;; \
 	  esac; \
 	  $(PYTHON) tests/damage_abstract.py $$case $(ABSTRACT_VIEWS) $(ABSTRACT_TESTS)/$$case || exit 1; \
 	  if $(ABSTRACT_CHECK) --views $(ABSTRACT_TESTS)/$$case --work $(ABSTRACT_TESTS)/$$case.work \

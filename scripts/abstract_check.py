@@ -12,6 +12,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_inputs import ANTENNA_KEYWORDS, read_lef_antennas  # noqa: E402
+
 CORNERS = ["slow_1p08V_125C_aged", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 # The Liberty and the figures both hold five decimals of a nanosecond, so
@@ -19,6 +22,11 @@ CORNERS = ["slow_1p08V_125C_aged", "typ_1p20V_25C", "fast_1p32V_m40C"]
 # is allowed, so that numerical noise between two timer sessions cannot fail
 # a model that agrees.
 RESOLUTION_NS = 0.0001
+
+# The LEF gives antenna areas to four decimals of a um2, so a figure that
+# agrees with the layout lies within half a unit of the last decimal of it.
+# One unit is allowed.
+ANTENNA_RESOLUTION_UM2 = 0.0001
 
 # The specification's limit on clock-net transition, the slowest edge that the
 # chip may bring to a clock pin
@@ -32,6 +40,7 @@ parser.add_argument("--model-sdc", required=True, help="constraints the models w
 parser.add_argument("--work", required=True, help="folder for sessions and figures")
 parser.add_argument("--corners", nargs="+", default=CORNERS)
 parser.add_argument("--only", choices=["lef", "timing"])
+parser.add_argument("--macro-lefs", default="", help="LEFs of the SRAMs that the level places")
 parser.add_argument("--openroad", default="openroad")
 parser.add_argument("--sta", default="sta")
 arguments = parser.parse_args()
@@ -222,6 +231,59 @@ if check_lef:
            f"layers {' '.join(sorted(obstructed))}"
            + (f", layout layers not obstructed {sorted(layout_layers - obstructed)}" if layout_layers - obstructed else "")
            + (f", {len(outside)} rectangles outside the outline" if outside else ""))
+
+
+    # Antenna figures: recounted on the routed database by the script that
+    # wrote them, and read back from the LEF's own statements
+    recount = os.path.join(arguments.work, "antenna_figures.txt")
+    if os.path.exists(recount):
+        os.remove(recount)
+    log = os.path.join(arguments.work, "antenna_figures.log")
+    with open(log, "w") as output:
+        result = subprocess.run([arguments.openroad, "-python", "-exit", "scripts/lef_antenna.py", arguments.odb,
+                                 "--figures", recount, "--macro-lefs", arguments.macro_lefs],
+                                stdout=output, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.isfile(recount):
+        with open(log) as output:
+            tail = [line.rstrip() for line in output][-2:]
+        report(False, "lef antenna figures", f"recount exit {result.returncode}, see {log}: {' / '.join(tail)}")
+    else:
+        layout_figures = {}
+        with open(recount) as table:
+            for line in table:
+                if not line.startswith("#"):
+                    pin, keyword, layer, area = line.split()
+                    layout_figures[(pin, keyword, layer)] = float(area)
+        lef_figures = {}
+        try:
+            written = read_lef_antennas(view(".lef")).get(arguments.design, {})
+        except ValueError as error:
+            written = {}
+            report(False, "lef antenna figures", str(error))
+        for pin, statements in written.items():
+            for keyword in ANTENNA_KEYWORDS:
+                for layer, area in statements.get(keyword, {}).items():
+                    lef_figures[(pin, keyword, layer)] = area
+        differences = []
+        largest = (0.0, None)
+        for key in sorted(set(layout_figures) | set(lef_figures)):
+            lef_area, layout_area = lef_figures.get(key), layout_figures.get(key)
+            if lef_area is None or layout_area is None:
+                differences.append(f"{' '.join(key)} {'only in the layout' if lef_area is None else 'only in the LEF'}")
+                continue
+            gap = abs(lef_area - layout_area)
+            if largest[1] is None or gap > largest[0]:
+                largest = (gap, key)
+            if gap > ANTENNA_RESOLUTION_UM2:
+                differences.append(f"{' '.join(key)} LEF {lef_area:.4f} layout {layout_area:.4f} um2")
+        pins = {pin for pin, _, _ in layout_figures}
+        detail = f"{len(layout_figures)} figures of {len(pins)} pins in the layout, {len(lef_figures)} in the LEF"
+        if largest[1] is not None:
+            detail += (f", largest gap {largest[0]:.5f} um2 at {' '.join(largest[1])} "
+                       f"(tolerance {ANTENNA_RESOLUTION_UM2} um2)")
+        if differences:
+            detail += f"; {len(differences)} differ, for example {'; '.join(differences[:3])}"
+        report(bool(layout_figures) and not differences, "lef antenna figures", detail)
 
 
 # ------------------------------------------------------------------------------

@@ -11,11 +11,14 @@ import sys
 
 DESIGN = "tdl_path"
 CORNER = "slow_1p08V_125C_aged"
-CASES  = ("arc", "setup", "latency", "pin")
+CASES  = ("arc", "setup", "latency", "pin", "antenna")
 SCALE  = 1.5
 
 # A pin moved by one Metal4 pitch east
 PIN_SHIFT_UM = 0.48
+
+# A gate area raised by ten times the check's tolerance
+GATE_RAISE_UM2 = 0.001
 
 if len(sys.argv) != 4 or sys.argv[1] not in CASES:
     print(f"usage: damage_abstract.py CASE VIEWS_DIR COPY_DIR, cases {CASES}")
@@ -67,6 +70,20 @@ elif case == "setup":
     rewrite(f"{DESIGN}_{CORNER}.lib", lambda text: damage_timing(text, r"in_valid", "setup_rising"))
 elif case == "latency":
     rewrite(f"{DESIGN}_{CORNER}.lib", lambda text: damage_timing(text, r"clk", "max_clock_tree_path"))
+elif case == "antenna":
+    def raise_gate(text):
+        pin = re.search(r"^\s*PIN in_valid\b.*?^\s*END in_valid", text, flags=re.S | re.M)
+        if pin is None:
+            return text
+
+        def raised(match):
+            return f"ANTENNAGATEAREA {float(match.group(1)) + GATE_RAISE_UM2:.4f}"
+
+        damaged = re.sub(r"ANTENNAGATEAREA\s+(\S+)", raised, pin.group(0), count=1)
+        print(f"damage_abstract.py: gate area of in_valid raised by {GATE_RAISE_UM2} um2")
+        return text[:pin.start()] + damaged + text[pin.end():]
+
+    rewrite(f"{DESIGN}.lef", raise_gate)
 else:
     def move_pin(text):
         pin = re.search(r"^\s*PIN out_valid\b.*?^\s*END out_valid", text, flags=re.S | re.M)
