@@ -41,11 +41,55 @@ proc diode_beside { iterm net } {
   [$diode findITerm A] connect $net
 }
 
-# A partition's abstract carries no antenna figures, so nets across its edge
-# are unprotected as far as the repair can see. Each net that enters a
-# partition input, or that a partition output drives into a gate, gets a
-# diode cell beside that pin.
+# Partition pins, by the antenna figures of the partition LEF. The router's
+# antenna check and sign-off's take a partition pin's gate area and
+# diffusion from the LEF but leave out its own metal, the whole net inside
+# the partition (ANTENNAPARTIALMETALAREA, records a02 and a03). The
+# diffusion that the LEF gives joins the pin by the pin's own layer, where
+# the check starts to credit it, so such a pin needs no diode. An input
+# without diffusion gets a diode beside it where its own metal gives its gate
+# a cumulative ratio above own_ratio_limit, and an output without diffusion
+# one beside each gate that it drives. A LEF without figures (the placement
+# views) leaves every pin unprotected as far as the check can see, so every
+# pin gets them.
+#
+# The limit is 10% of the kit's 200. With no diode at any partition pin
+# (probe a03) the top's own wire gave a partition gate up to 176 without
+# diffusion, which the check passes, and the GDS count found eight input
+# nets over 200, whose pins have an own ratio of 47.5 to 151.3. Below
+# 0.16 um2 of diffusion the kit's cumulative limit stays at 200.
+set own_ratio_limit 20
+set diffusion_knee  0.16
+
 if { $::env(BLOCK_MASTER) != "" } {
+  set figures [dict create]
+  foreach lef $::env(BLOCK_LEFS) {
+    set channel [open $lef r]
+    set macro ""
+    set pin ""
+    foreach line [split [read $channel] "\n"] {
+      if { [regexp {^\s*MACRO\s+(\S+)} $line -> name] } {
+        set macro $name
+      } elseif { $macro == $::env(BLOCK_MASTER) && [regexp {^\s*PIN\s+(\S+)} $line -> name] } {
+        set pin $name
+        dict set figures $pin [dict create gate 0.0 diff 0.0 metal 0.0]
+      } elseif { $pin != "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name == $pin } {
+        set pin ""
+      } elseif { $pin != "" && [regexp {^\s*ANTENNA(GATE|DIFF|PARTIALMETAL)AREA\s+(\S+)} $line -> kind area] } {
+        set key [dict get {GATE gate DIFF diff PARTIALMETAL metal} $kind]
+        dict set figures $pin $key [expr { [dict get $figures $pin $key] + $area }]
+      }
+    }
+    close $channel
+  }
+  set figured 0
+  dict for { pin values } $figures {
+    if { [dict get $values gate] > 0 || [dict get $values diff] > 0 } {
+      set figured 1
+    }
+  }
+
+  set protected 0
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] != $::env(BLOCK_MASTER) } {
       continue
@@ -55,8 +99,14 @@ if { $::env(BLOCK_MASTER) != "" } {
       if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
         continue
       }
-      if { [$iterm isInputSignal] } {
-        diode_beside $iterm $net
+      set values [dict get $figures [[$iterm getMTerm] getName]]
+      dict with values {}
+      if { $figured && $diff >= $diffusion_knee } {
+        incr protected
+      } elseif { [$iterm isInputSignal] } {
+        if { !$figured || ($gate > 0 && $metal / $gate > $own_ratio_limit) } {
+          diode_beside $iterm $net
+        }
       } else {
         foreach load [$net getITerms] {
           if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
@@ -66,7 +116,10 @@ if { $::env(BLOCK_MASTER) != "" } {
       }
     }
   }
-  puts "Antenna cells beside partition pins: $diodes"
+  if { !$figured } {
+    puts "The partition LEF carries no antenna figures: a diode beside every partition pin"
+  }
+  puts "Antenna cells beside partition pins: $diodes ($protected pins with diffusion of their own)"
 }
 
 # The router's antenna check, and sign-off's, leave out the metal inside a
