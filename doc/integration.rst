@@ -275,7 +275,7 @@ the flow's own. The files are listed below for a level named ``LEVEL``.
 File                         Content
 ===========================  ================================================================
 ``LEVEL.gds``                layout with fill, with the partitions and SRAMs in it
-``LEVEL.lef``                abstract: outline, pins, obstructions by layer
+``LEVEL.lef``                abstract: outline, pins with their antenna figures, obstructions by layer
 ``LEVEL.v``                  gate-level netlist
 ``LEVEL_pg.v``               gate-level netlist with supply pins
 ``LEVEL_CORNER.lib``         timing model of the mode ``func`` at one corner
@@ -345,6 +345,66 @@ in for the corner ``fast_1p32V_m40C`` at both levels, in sign-off and in the
 hand-off models (README). Every fast-corner figure of a path through an SRAM
 therefore rests on the SRAM at -55 C.
 
+10.5 Antenna figures
+--------------------
+
+Every signal pin of both hand-off LEFs carries the antenna figures of the
+level's own net behind it, in LEF 5.8 syntax. The partition's routed view
+``build/flow/tdl_path/9_views/tdl_path.lef``, which the top reads as its
+block view, carries the same figures. They are counted on the routed
+database by ``scripts/lef_antenna.py`` when the views are written, and are
+given in um2 to four decimals. The statements are listed below.
+
+===========================  ========================  ==========================================================
+Statement                    Pins                      Value
+===========================  ========================  ==========================================================
+``ANTENNAGATEAREA``          inputs                    gate area of every cell input on the net, under
+                                                       ``ANTENNAMODEL OXIDE1``
+``ANTENNADIFFAREA``          outputs, and inputs with  diffusion of the drivers and diode cells on the net that
+                             a diode cell inside       join the pin through the pin's layer or those below it
+``ANTENNAPARTIALMETALAREA``  every pin                 metal of the whole net on each routing layer
+``ANTENNAPARTIALCUTAREA``    every pin                 via cuts of the whole net on each cut layer
+===========================  ========================  ==========================================================
+
+The gate and diffusion areas are those of the kit's cell LEFs, as the
+routed database holds them. At the top, a net that reached a partition pin
+would take that pin's figures from the partition LEF, and the script stops
+if the top's database holds other figures for the partition than that LEF.
+The gate and diffusion statements name the pin's own layer. The metal of a
+layer is the area covered by the routed wires at their rule's width, the
+via landings, the router's patches, the pin and the pins of the cells on the
+net, with overlaps counted once. No ``ANTENNAMAXAREACAR`` is written.
+
+The partial areas are those of the whole net on each layer, not only the
+part that joins the pin up to that layer, so they are an upper bound. The
+chip's router must therefore assume that the stated metal of every layer is
+joined to the pin from the pin's own layer up, and add it to its own wire on
+that layer when it counts the ratio of every gate on the net. Every gate of
+the net is counted, even one that joins the pin only above the pin's layer.
+Diffusion that joins the pin only above the pin's layer is left out, so the
+stated diffusion can be credited from the pin's layer up. On the partition
+this leaves out the 4.0308 um2 of the diode and buffer cells on ``clk``,
+which join its Metal4 pin through Metal5. Every partition output is driven
+by a ``sg13g2_buf_4`` whose diffusion joins the pin through Metal4 or below.
+
+The figures of a few partition pins are given below (run g09's layout, in
+um2). The own ratio is the metal of all layers over the gate area, which is
+the cumulative ratio that the partition's own metal gives its gate at most.
+A gate outside the block on the same net can take more of that metal, where
+the metal reaches it before it reaches the gate behind the pin (record a03),
+so the chip must count the stated metal against its own gates as well.
+
+=================  ======  ======  ======  ========  =======  ======  =========
+Pin                Gate    Diff.   Metal2  Metal3    Metal4   Metal5  Own ratio
+=================  ======  ======  ======  ========  =======  ======  =========
+``cfg_delay[10]``  0.3146  none    0.1459  0.1459    11.6130  none    38.4
+``cfg_enable``     0.3146  none    3.3167  41.1109   0.2130   none    142.5
+``in_valid``       0.3146  none    3.4879  126.7487  1.0088   2.9380  427.1
+``scan_en``        0.3146  2.0154  1.3869  134.9687  71.8390  none    665.5
+``out_valid``      none    1.4136  0.9849  1.2129    2.2290   none    none
+``out_data[82]``   none    1.4136  1.2369  9.5529    10.5450  none    none
+=================  ======  ======  ======  ========  =======  ======  =========
+
 11 Accuracy of the timing models
 ================================
 
@@ -352,9 +412,15 @@ therefore rests on the SRAM at -55 C.
 ``build/handoff/tdl_path/`` with the routed partition. It checks the LEF's
 outline, pin names, directions, layers and rectangles against the database,
 and that every routing layer with a shape in the layout is obstructed. It
-then times the layout on its SPEF and the model in a one-cell netlist, each
-with the constraints the model was written from, the port delays set to 0
-and no uncertainty, and compares at every pin and transition:
+recounts the antenna figures of section 10.5 on the database and requires
+every statement of the LEF to match one of them within 0.0001 um2, one unit
+of the LEF's last decimal, with none left over on either side. The recount
+uses the script that wrote the figures, so it finds a LEF that is damaged,
+stale or written for another layout, not an error in the way they are
+counted. The check then times the layout on its SPEF and the model in a
+one-cell netlist, each with the constraints the model was written from, the
+port delays set to 0 and no uncertainty, and compares at every pin and
+transition:
 
 * the clock-to-output time at the 20 fF load of the constraints,
 * the setup and hold values at the inputs,
@@ -367,8 +433,9 @@ FAIL or on a missing input. The check covers the partition. The views of
 
 ``make test-abstract-check`` first requires the
 clean views to pass at the slow corner and then requires a FAIL on each of
-four damaged copies: one clock-to-output arc, one setup value and the maximum
-insertion delay scaled by 1.5, and one LEF pin moved by one Metal4 pitch.
+five damaged copies: one clock-to-output arc, one setup value and the maximum
+insertion delay scaled by 1.5, one LEF pin moved by one Metal4 pitch, and the
+gate area of ``in_valid`` raised by 0.001 um2.
 
 11.1 Tolerance
 --------------
@@ -401,8 +468,10 @@ worst of each term at each corner.
 ------------
 
 The check passed all 17 items on the views of the partition's layout of
-run g09, the layout of release 1.0 (record g09). The largest gaps are
-listed below.
+run g09, the layout of release 1.0 (record g09), and all 18 items on views
+written with antenna figures from the same layout (record a03), where the
+largest gap of a figure was 0.00005 um2. The largest gaps of the timing
+items are listed below.
 
 =====================  ==================  ==================  =============
 Corner                 Clock-to-output     Setup and hold      Insertion
@@ -437,6 +506,26 @@ partition exceed the kit's antenna ratio of 200: a tied SRAM input
 (224.5) and a net of the east column (201.0). Sign-off's antenna check
 passes them, since it leaves out the SRAM pins' own metal. The SRAM
 address pins carry a diode each, and the top's inputs but the clocks a
-diode each beside their pins. The LEF views carry no antenna figures, so
-the chip should check antennas on its merged GDS. The README lists what is
-closed and what is open, with the run that gave each figure.
+diode each beside their pins. The README lists what is closed and what is
+open, with the run that gave each figure.
+
+The LEF views of release 1.0 carry no antenna figures. Later commits write
+them (section 10.5), and the top reads the partition view with them, so the
+top's antenna check in sign-off (``check_antennas``) counts the gate area
+and the diffusion behind every partition pin. It leaves out the
+``ANTENNAPARTIALMETALAREA`` of a macro pin (record a03), so the partition's
+own metal behind a pin is not counted at the top. The top therefore places
+a diode cell beside each partition input that has less than 0.16 um2 of
+diffusion and whose own metal gives its gate a cumulative ratio above 20,
+in place of the 1,532 cells that release 1.0 places beside every partition
+pin and load (record a03).
+
+The chip must still check:
+
+* its own wire to each pin of the block, against the stated gate area and
+  diffusion, with the stated partial metal of each layer added to its own
+  on that layer, because a router that reads the figures as OpenROAD does
+  leaves the partial metal out,
+* the antenna ratios counted layer by layer on the merged GDS, which alone
+  sees a net whole across the block's edge, including the two partition
+  nets above.

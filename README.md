@@ -214,10 +214,14 @@ Open:
   one-go runs of the release flow have stopped there. The routed balance
   before it (`6_balance`) had already dropped the trunk rule on the same
   gated net.
-- The hand-off LEFs carry no antenna figures (`ANTENNAGATEAREA`,
-  `ANTENNADIFFAREA`, partial metal areas), so a chip-level router cannot
-  protect the nets that enter the block; the chip must check antennas on
-  the merged GDS.
+- The hand-off LEFs of release 1.0 carry no antenna figures. Later
+  commits write `ANTENNAGATEAREA`, `ANTENNADIFFAREA` and the partial metal
+  and cut areas of every signal pin into both hand-off LEFs and into the
+  partition view that the top reads (integration notes, section 10.5), and
+  the top keeps a diode only beside the partition inputs whose own metal
+  calls for one (record a03). No `make signoff` has run with them yet. The
+  router's check leaves out the partial metal behind a pin, so the chip
+  must still count antennas on the merged GDS.
 - `make signoff` has not been run on the repeatable netlists of commit
   bb4c7aa (record s02). They hold g09's cells with other net numbers, so
   their layout differs from g09's.
