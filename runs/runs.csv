@@ -79,3 +79,5 @@ a02,2026-12-22,f84a3dd,both,antenna-strict on g07's GDS: pass; on g09's GDS: 2 p
 k04,2026-12-22,61ac3e1,tdl_path,clock tree to global route on g09's placement: no clock net across a bank; balance and global route without GRT-0273 (36 extra iterations),not run,not run,not run,0,not run,not measured
 s02,2026-12-22,bb4c7aa,both,synth repeat: 3 pairs of clean clones at two paths give one netlist per level (before: 3 variants in 14 partition runs and 6 in 6 top runs),not run,not run,not run,not run,not run,not measured
 s02,2026-12-22,bb4c7aa,tdl_path,place to global route in two clean clones: every stage database byte-identical,-0.157,-2.080,0.052,0,not run,not measured
+a03,2026-12-22,150f664-dirty,moose_tdl,probe: g09's top on the partition LEF with antenna figures and no partition diode to GDS (ECO timing): check_antennas 0; antenna-strict 8 top nets over 200,0.337,0.000,0.054,0,0,285576
+a03,2026-12-22,fdfaa4e,moose_tdl,g09's top with the partition diode rule (412 cells) to GDS (ECO timing): sign-off antenna check PASS; antenna-strict only g09's 2 partition nets,0.328,0.000,0.054,0,0,287796
