@@ -359,6 +359,59 @@ The read capture flops must therefore sit within about 20 um of the ``B_DOUT``
 pins, with no logic between. The clock tree may launch the macros up to 0.3 ns
 ahead of the capture flops, inside the skew target.
 
+5.3 Antenna protection at the inputs
+------------------------------------
+
+Each SRAM input carries metal of its own inside the macro, which the LEF
+gives as ``ANTENNAPARTIALMETALAREA`` and which the router's antenna check
+leaves out. The kit's limit of 200 applies to the cumulative ratio of metal
+to gate area, so this metal is counted as the kit's deck counts it: on each
+layer, the pin's own metal over the gate area that the pin reaches up to
+that layer, summed over the layers. On some pins the LEF puts Metal2 below
+the layer at which the gate is reached. That metal has no gate of its own
+on Metal2, and a routed Metal2 wire adds it to the gate of any pin that the
+wire joins, so its ratio is taken as unbounded.
+
+An input whose own ratio is above 25 must be joined to a diffusion on
+Metal2 or below. The inputs group as listed below (figures from the LEF of
+``RM_IHPSG13_2P_512x32_c2_bm_bist``).
+
+=================================  ==================  ===========  ==========================================
+Inputs                             Own ratio           Driven by    Protection
+=================================  ==================  ===========  ==========================================
+``A_ADDR``, ``B_ADDR``             43.7 to 84.8,       logic        a diode cell beside each pin, placed
+                                   unbounded on                     before global routing
+                                   bits 2 and 3
+``A_BIST_ADDR``, ``B_BIST_ADDR``   48.9 to 83.7,       tie cell     a tie cell of its own beside each pin,
+                                   unbounded on                     placed at placement
+                                   bits 2 and 3
+``A_DLY``, ``B_DLY``               23.1                tie cell     shared tie cells
+Every other input                  3.5 to 20.7         logic or     none beyond the routed check, or shared
+                                                       tie cell     tie cells
+=================================  ==================  ===========  ==========================================
+
+The limit of 25 lies in the gap of the LEF between 23.1 and 43.7, and it
+leaves room for the routed wire. A tie net of run g09 held at most 7.4 um2
+of routed Metal2, a ratio of 37 on one input gate of 0.2 um2, so an input
+at 23.1 or less stays below 61 even when all of its net's Metal2 lands on
+its gate. An address net driven by logic held up to 59.6 um2 of Metal2 and
+210 um2 of Metal3, which no margin covers. That is why the address pins
+take diodes.
+
+Tie cells are shared by up to eight loads, one per group of loads. On the
+BIST address pins this failed: the shared tie joined neighbouring pins on
+Metal2 and reached them only through Metal3. In run g09 bits 2, 3 and 7 of
+``B_BIST_ADDR`` in bank 0 were joined on Metal2, and the Metal2 of bits 2
+and 3 came onto the gate of bit 7, for a ratio of 224.5. Each tied input
+over the limit therefore has a tie cell of its own (72 in a partition),
+placed in the pin channel beside its pin, so that the router joins the two
+on Metal1 and Metal2 with a short wire. The ECO does not move such a tie
+towards its load, whose centre lies on the macro's edge.
+
+Note that the rule above is a design rule for the SRAM pins only. Every
+routed level is also counted layer by layer on its GDS before it is handed
+on (``9_final``), and a gate that the count flags gets a diode beside it.
+
 6 Floorplan
 ===========
 

@@ -92,7 +92,9 @@ proc repair_electrical { } {
 # A tie cell that the placer left far from its loads drives their wire
 # alone: bank 2's byte mask saw 0.62 ns at typical against the SRAM's limit
 # of 0.476 ns, from a tie 600 um away (run o06). Each tie cell further than
-# 20 um from the centre of its loads moves there.
+# 20 um from the centre of its loads moves there. A tie that drives one macro
+# pin alone stays where placement put it, beside the pin: that pin's centre
+# lies on the macro's edge.
 proc centre_tie_cells { } {
   set block [ord::get_db_block]
   set reach [expr { 20 * [$block getDbUnitsPerMicron] }]
@@ -104,6 +106,7 @@ proc centre_tie_cells { } {
     set x 0
     set y 0
     set loads 0
+    set macro_loads 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { ![$iterm isOutputSignal] || $net == "NULL" } {
@@ -115,10 +118,11 @@ proc centre_tie_cells { } {
           incr x [$box xCenter]
           incr y [$box yCenter]
           incr loads
+          incr macro_loads [[[$load getInst] getMaster] isBlock]
         }
       }
     }
-    if { $loads == 0 } {
+    if { $loads == 0 || ($loads == 1 && $macro_loads == 1) } {
       continue
     }
     set x [expr { $x / $loads }]

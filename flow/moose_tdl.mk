@@ -22,6 +22,7 @@ PARTITION_STAGE         ?= abstract
 PARTITION_VIEWS          = build/flow/$(BLOCK_LEVEL)/$(if $(filter abstract,$(PARTITION_STAGE)),5_abstract,9_views)
 export BLOCK_MASTER      = tdl_path
 export DIODE_MACRO_PINS  =
+export TIE_MACRO_RATIO   =
 export DIODE_INPUT_PORTS = 1
 export BLOCK_LEFS        = $(PARTITION_VIEWS)/tdl_path.lef
 export BLOCK_LIBS_SLOW   = $(PARTITION_VIEWS)/tdl_path_slow_1p08V_125C_aged.lib

@@ -258,6 +258,119 @@ proc split_tie_nets { master_name max_fanout } {
   puts "Added $added $master_name cells"
 }
 
+# Own antenna ratio of each input of a macro, from its LEF: on each layer the
+# pin's partial metal area over the gate area that the pin reaches up to that
+# layer, summed over the layers as the kit's deck sums them. Metal on a layer
+# below the pin's first gate counts as unbounded: it has no gate there, and a
+# routed wire on that layer adds it to the gate of any pin that it joins.
+proc macro_input_ratios { master_name } {
+  set order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+  set ratios [dict create]
+  foreach lef $::env(MACRO_LEFS) {
+    set channel [open $lef r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set macro ""
+    set pin ""
+    foreach line $lines {
+      if { [regexp {^\s*MACRO\s+(\S+)} $line -> name] } {
+        set macro $name
+      } elseif { $macro != $master_name } {
+        continue
+      } elseif { $pin == "" && [regexp {^\s*PIN\s+(\S+)} $line -> name] } {
+        set pin $name
+        set input 0
+        set metal [dict create]
+        set gate [dict create]
+      } elseif { $pin != "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name == $pin } {
+        if { $input } {
+          set ratio 0.0
+          set area ""
+          foreach layer $order {
+            if { [dict exists $gate $layer] } {
+              set area [dict get $gate $layer]
+            }
+            if { [dict exists $metal $layer] } {
+              set ratio [expr { $area == "" ? Inf : $ratio + [dict get $metal $layer] / $area }]
+            }
+          }
+          dict set ratios $pin $ratio
+        }
+        set pin ""
+      } elseif { $pin != "" } {
+        if { [regexp {^\s*DIRECTION\s+INPUT\M} $line] } {
+          set input 1
+        } elseif { [regexp {ANTENNAPARTIALMETALAREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> value layer] } {
+          dict set metal $layer [expr { $value + ([dict exists $metal $layer] ? [dict get $metal $layer] : 0) }]
+        } elseif { [regexp {ANTENNAGATEAREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> value layer] } {
+          dict set gate $layer $value
+        }
+      }
+    }
+  }
+  if { [dict size $ratios] == 0 } {
+    fail "no input pin of $master_name in MACRO_LEFS"
+  }
+  return $ratios
+}
+
+# A tied macro input whose own ratio is over the limit gets a tie cell of its
+# own beside the pin, in the pin channel, so that the router joins the two on
+# Metal1 and Metal2. Shared ties joined neighbouring pins on Metal2 and reached
+# them only through Metal3: in run g09 three BIST address pins of bank 0 put
+# their own Metal2 on one gate (224.5 against 200 on the GDS).
+proc tie_pins_apart { limit } {
+  set block [ord::get_db_block]
+  set added 0
+  set ratios [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    if { ![dict exists $ratios [$master getName]] } {
+      dict set ratios [$master getName] [macro_input_ratios [$master getName]]
+    }
+    set pin_ratios [dict get $ratios [$master getName]]
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if { $net == "NULL" || ![$iterm isInputSignal] || ![dict exists $pin_ratios $pin]
+           || [dict get $pin_ratios $pin] <= $limit } {
+        continue
+      }
+      set tie_output ""
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]] } {
+          set tie_output $other
+        }
+      }
+      if { $tie_output == "" } {
+        continue
+      }
+      set tie_master [[$tie_output getInst] getMaster]
+      set tie [odb::dbInst_create $block $tie_master macro_tie_[incr added]]
+      set tie_net [odb::dbNet_create $block macro_tie_net_$added]
+      $iterm disconnect
+      $iterm connect $tie_net
+      [$tie findITerm [[$tie_output getMTerm] getName]] connect $tie_net
+      set box [$iterm getBBox]
+      if { [$box yMin] <= [$macro yMin] } {
+        set y [expr { [$macro yMin] - [$tie_master getHeight] }]
+      } else {
+        set y [$macro yMax]
+      }
+      $tie setLocation [$box xMin] $y
+      $tie setPlacementStatus PLACED
+    }
+  }
+  puts "Tie cells of their own beside macro pins: $added"
+}
+
+if { [info exists ::env(TIE_MACRO_RATIO)] && $::env(TIE_MACRO_RATIO) != "" } {
+  tie_pins_apart $::env(TIE_MACRO_RATIO)
+}
 split_tie_nets sg13g2_tielo 8
 split_tie_nets sg13g2_tiehi 8
 global_connect

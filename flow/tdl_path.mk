@@ -52,6 +52,10 @@ export CHANNEL_FLOP_ROWS = 4
 # are tied) get a diode beside the pin before global routing, since the
 # antenna checks leave that metal out.
 export DIODE_MACRO_PINS  = A_ADDR* B_ADDR*
+# A tied SRAM input whose own ratio in the LEF is over this gets a tie cell of
+# its own beside the pin at placement (the BIST address pins, 49 to 84 or with
+# Metal2 below their gate; every other tied input is at 23.1 or less).
+export TIE_MACRO_RATIO   = 25
 export DIODE_INPUT_PORTS = 0
 export COLUMN_UNITS      = u_crossbar u_fir u_delay u_write
 export COLUMN_CELLS      = fill_read fill_capture rotate_read rotate_capture
