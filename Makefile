@@ -99,6 +99,7 @@ $(eval $(call stamp_rule,global_route,flow/global_route.tcl flow/clock_balance.t
 $(eval $(call stamp_rule,route,flow/route.tcl flow/route_trunks.tcl flow/trunk_route.tcl flow/timing_session.tcl flow/route.mk))
 $(eval $(call stamp_rule,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_nets.tcl flow/extract_corners.tcl flow/route_trunks.tcl flow/trunk_route.tcl flow/extract.tcl flow/timing_session.tcl flow/corner_timing.tcl flow/route.mk))
 $(eval $(call stamp_rule,scan,flow/scan.py flow/session.py $(SDC_FILE)))
+$(eval $(call stamp_rule,antenna,flow/antenna_repair.tcl flow/stream.py scripts/antenna_strict.py scripts/antenna_gates.py flow/eco_nets.tcl flow/trunk_route.tcl flow/extract_corners.tcl flow/timing_session.tcl flow/route.mk))
 
 # ------------------------------------------------------------------------------
 # Stages of the selected level
@@ -191,7 +192,7 @@ scan: $(OUT)/5_scan.odb
 cts: $(OUT)/6_cts.odb
 global-route: $(OUT)/7_global_route.odb
 route: $(OUT)/8_route.odb
-eco: $(OUT)/9_final.odb
+eco: $(OUT)/9_eco.odb
 gds: $(OUT)/9_final.gds
 
 # Where the level sets ROUTED_BALANCE_WINDOW, the tree is first balanced on
@@ -211,7 +212,7 @@ $(OUT)/8_route.odb: $(OUT)/7_global_route.odb $(STAMPS)/route.sha
 	  | tee $(LOGS)/8_route_trunks.log
 	$(call STAGE_RUN,8_route) $(OPENROAD) -no_init -exit flow/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
-$(OUT)/9_final.odb: $(OUT)/8_route.odb $(STAMPS)/eco.sha
+$(OUT)/9_eco.odb: $(OUT)/8_route.odb $(STAMPS)/eco.sha
 	$(call STAGE_RUN,9_eco_setup) env ECO_STEP=setup $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 \
 	  | tee $(LOGS)/9_eco_setup.log
 	$(call STAGE_RUN,9_eco_hold) env ECO_STEP=hold $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 \
@@ -219,7 +220,7 @@ $(OUT)/9_final.odb: $(OUT)/8_route.odb $(STAMPS)/eco.sha
 	$(call STAGE_RUN,9_eco_trunks) env ROUTE_IN=$(OUT)/9_eco_repaired.odb ROUTE_OUT=$(OUT)/9_eco_trunks.odb \
 	  ROUTE_REPORT=$(REPORTS)/9_eco_trunks_drc $(OPENROAD) -no_init -exit flow/route_trunks.tcl 2>&1 \
 	  | tee $(LOGS)/9_eco_trunks.log
-	rm -f $(OUT)/9_final.odb
+	rm -f $(OUT)/9_eco.odb
 	input=$(OUT)/9_eco_trunks.odb; \
 	for pass in 1 2 3 4; do \
 	  rm -f $(OUT)/9_eco_reroute.odb; \
@@ -231,14 +232,49 @@ $(OUT)/9_final.odb: $(OUT)/8_route.odb $(STAMPS)/eco.sha
 	    | tee $(LOGS)/9_eco_trunks_$$pass.log; \
 	  input=$(OUT)/9_eco_trunks_$$pass.odb; \
 	done; \
-	test -f $(OUT)/9_final.odb
+	test -f $(OUT)/9_eco.odb
+
+# The ECO's database is streamed and its antenna ratios are counted layer by
+# layer (scripts/antenna_strict.py), as the router's check does not: it
+# leaves out an SRAM pin's own metal, and it credits a driver that joins the
+# gate only above the layer counted. Each flagged gate gets a diode beside it
+# and its net alone is routed again; the result is streamed and counted
+# again, for at most ANTENNA_ROUNDS rounds. The last database counted, with
+# its GDS, netlist and parasitics, is copied to 9_final, so the GDS handed on
+# is the one that passed the count.
+.PHONY: antennas
+antennas: $(OUT)/9_final.odb
+
+$(OUT)/9_final.odb $(OUT)/9_final.gds &: $(OUT)/9_eco.odb $(STAMPS)/antenna.sha
+	rm -f $(OUT)/9_final.odb $(OUT)/9_final.gds
+	mkdir -p $(LOGS) $(REPORTS)
+	input=9_eco; \
+	for round in $$(seq 0 $(ANTENNA_ROUNDS)); do \
+	  count=$(OUT)/9_antenna_count_$$round; \
+	  rm -rf $$count; \
+	  env STREAM_DEF=$(OUT)/$$input.def STREAM_GDS=$(OUT)/$$input.gds $(PYTHON_EXE) flow/stream.py 2>&1 \
+	    | tee $(LOGS)/9_antenna_stream_$$round.log; \
+	  $(call STAGE_RUN,9_antenna_count_$$round) $(ANTENNA_STRICT) --gds $(OUT)/$$input.gds --top $(DESIGN_NAME) \
+	    --work $$count --threads $(THREADS) > $(LOGS)/9_antenna_count_$$round.log 2>&1 || true; \
+	  tail -n 1 $(LOGS)/9_antenna_count_$$round.log; \
+	  $(PYTHON_EXE) scripts/antenna_gates.py --work $$count --def $(OUT)/$$input.def --gates $$count/gates.txt 2>&1 \
+	    | grep -v '^Warning' | tee $(LOGS)/9_antenna_gates_$$round.log; \
+	  test -s $$count/gates.txt || break; \
+	  if [ $$round = $(ANTENNA_ROUNDS) ]; then \
+	    echo "antenna stage: pins still flagged after $(ANTENNA_ROUNDS) rounds:"; cat $$count/gates.txt; exit 1; \
+	  fi; \
+	  next=$$((round + 1)); \
+	  $(call STAGE_RUN,9_antenna_repair_$$next) env ANTENNA_IN=$(OUT)/$$input.odb ANTENNA_GATES=$$count/gates.txt \
+	    ANTENNA_ROUND=$$next $(OPENROAD) -no_init -exit flow/antenna_repair.tcl 2>&1 | tee $(LOGS)/9_antenna_repair_$$next.log; \
+	  input=9_antenna_$$next; \
+	done; \
+	for suffix in .odb .def .v _nominal.spef _slow_1p08V_125C_aged.spef _fast_1p32V_m40C.spef .gds; do \
+	  cp $(OUT)/$$input$$suffix $(OUT)/9_final$$suffix; \
+	done
 	for corner in slow_1p08V_125C_aged fast_1p32V_m40C; do \
 	  CORNER=$$corner $(OPENROAD) -no_init -exit flow/corner_timing.tcl > $(LOGS)/9_final_$$corner.log 2>&1 || exit 1; \
 	  cat $(REPORTS)/9_final_$${corner}_alone.rpt; \
 	done
-
-$(OUT)/9_final.gds: $(OUT)/9_final.odb flow/stream.py
-	$(call STAGE_RUN,9_stream) $(PYTHON_EXE) flow/stream.py 2>&1 | tee $(LOGS)/9_stream.log
 
 
 $(OUT)/6_cts.odb: $(OUT)/5_scan.odb $(STAMPS)/cts.sha

@@ -184,7 +184,9 @@ antenna-strict:
 
 # One gate under 300 um of Metal3 must fail bare and with its diffusion
 # joined only through Metal4, and pass with the diffusion joined on Metal1
-# or under 5 um of Metal3.
+# or under 5 um of Metal3. The antenna stage's reader of the count must then
+# read the bare and joined reports and fail on each damaged copy of the bare
+# one.
 test-antenna-strict:
 	rm -rf $(ANTENNA_TESTS)
 	mkdir -p $(ANTENNA_TESTS)
@@ -198,4 +200,18 @@ test-antenna-strict:
 	  grep -q "^$$want  antenna-strict" $(ANTENNA_TESTS)/$$name.log \
 	    || { echo "antenna check gave $$verdict on the $$name case"; tail -n 3 $(ANTENNA_TESTS)/$$name.log; exit 1; }; \
 	  echo "antenna check: $$want on the $$name case, as it must"; \
+	done
+	for case in bare joined; do \
+	  $(PYTHON_EXE) scripts/antenna_gates.py --work $(ANTENNA_TESTS)/$$case > $(ANTENNA_TESTS)/$$case.gates.log 2>&1 \
+	    || { echo "antenna report reader failed the $$case report"; tail -n 3 $(ANTENNA_TESTS)/$$case.gates.log; exit 1; }; \
+	done
+	for damage in shape ratio category count truncated; do \
+	  $(PYTHON) tests/antenna/damage_report.py $$damage $(ANTENNA_TESTS)/bare $(ANTENNA_TESTS)/damaged_$$damage || exit 1; \
+	  if $(PYTHON_EXE) scripts/antenna_gates.py --work $(ANTENNA_TESTS)/damaged_$$damage \
+	    > $(ANTENNA_TESTS)/damaged_$$damage.log 2>&1; then \
+	    echo "antenna report reader passed the $$damage damage"; exit 1; \
+	  fi; \
+	  grep -q '^ANTENNA-GATES-ERROR' $(ANTENNA_TESTS)/damaged_$$damage.log \
+	    || { echo "antenna report reader failed the $$damage damage without its message"; exit 1; }; \
+	  echo "antenna report reader: fails the $$damage damage, as it must ($$(cut -c 1-100 $(ANTENNA_TESTS)/damaged_$$damage.log | tail -n 1))"; \
 	done

@@ -30,6 +30,74 @@ proc destroy_wires { names } {
   return $count
 }
 
+# Nets of the signal pass's remaining markers, trunks left out
+proc marker_nets { report } {
+  set names [dict create]
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      foreach source $sources {
+        if { [string match "net:*" $source] } {
+          set net [[ord::get_db_block] findNet [string range $source 4 end]]
+          if { $net != "NULL" && [$net getNonDefaultRule] == "NULL" } {
+            dict set names [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
+# Trunk nets in the markers of a router report: those named in a marker,
+# and, for a marker against a blockage (a held trunk is one in the signal
+# pass), those with a shape within 0.5 um of it
+proc marker_trunks { report } {
+  set block [ord::get_db_block]
+  set reach [expr { round(0.5 * [$block getDbUnitsPerMicron]) }]
+  set names [dict create]
+  set located {}
+  set channel [open $report r]
+  set sources {}
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      set sources [lsort -unique $sources]
+    }
+    if { [regexp {^\s*bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\)} $line -> x0 y0 x1 y1] } {
+      foreach source $sources {
+        if { [string match "net:*" $source] } {
+          set net [$block findNet [string range $source 4 end]]
+          if { $net != "NULL" && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
+            dict set names [$net getName] 1
+          }
+        } elseif { ![string match "inst:*" $source] } {
+          lappend located [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * [$block getDbUnitsPerMicron]) } }]
+        }
+      }
+      set sources {}
+    }
+  }
+  close $channel
+  if { [llength $located] > 0 } {
+    foreach net [trunk_route_nets] {
+      if { [$net getWire] == "NULL" || [dict exists $names [$net getName]] } {
+        continue
+      }
+      foreach box [wire_boxes [$net getWire]] {
+        lassign $box layer bx0 by0 bx1 by1
+        foreach marker $located {
+          lassign $marker mx0 my0 mx1 my1
+          if { $bx0 <= $mx1 + $reach && $mx0 <= $bx1 + $reach && $by0 <= $my1 + $reach && $my0 <= $by1 + $reach } {
+            dict set names [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
 # Sign-off times the kit's fast cells at their nominal pin capacitance, early
 # and late alike. The capacitance ranges in the kit's fast view put 22 ps
 # more skew on the worst hold path of run o05, so the ECO's fast corner

@@ -20,74 +20,6 @@ load_timing_session $route_in
 set block [ord::get_db_block]
 puts "Guides cut at gcell lines: [cut_guides_at_gcells]"
 
-# Nets of the signal pass's remaining markers, trunks left out
-proc marker_nets { report } {
-  set names [dict create]
-  set channel [open $report r]
-  foreach line [split [read $channel] "\n"] {
-    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
-      foreach source $sources {
-        if { [string match "net:*" $source] } {
-          set net [[ord::get_db_block] findNet [string range $source 4 end]]
-          if { $net != "NULL" && [$net getNonDefaultRule] == "NULL" } {
-            dict set names [$net getName] 1
-          }
-        }
-      }
-    }
-  }
-  close $channel
-  return [dict keys $names]
-}
-
-# Trunk nets in the markers of a router report: those named in a marker,
-# and, for a marker against a blockage (a held trunk is one in the signal
-# pass), those with a shape within 0.5 um of it
-proc marker_trunks { report } {
-  set block [ord::get_db_block]
-  set reach [expr { round(0.5 * [$block getDbUnitsPerMicron]) }]
-  set names [dict create]
-  set located {}
-  set channel [open $report r]
-  set sources {}
-  foreach line [split [read $channel] "\n"] {
-    if { [regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
-      set sources [lsort -unique $sources]
-    }
-    if { [regexp {^\s*bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\)} $line -> x0 y0 x1 y1] } {
-      foreach source $sources {
-        if { [string match "net:*" $source] } {
-          set net [$block findNet [string range $source 4 end]]
-          if { $net != "NULL" && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL" } {
-            dict set names [$net getName] 1
-          }
-        } elseif { ![string match "inst:*" $source] } {
-          lappend located [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * [$block getDbUnitsPerMicron]) } }]
-        }
-      }
-      set sources {}
-    }
-  }
-  close $channel
-  if { [llength $located] > 0 } {
-    foreach net [trunk_route_nets] {
-      if { [$net getWire] == "NULL" || [dict exists $names [$net getName]] } {
-        continue
-      }
-      foreach box [wire_boxes [$net getWire]] {
-        lassign $box layer bx0 by0 bx1 by1
-        foreach marker $located {
-          lassign $marker mx0 my0 mx1 my1
-          if { $bx0 <= $mx1 + $reach && $mx0 <= $bx1 + $reach && $by0 <= $my1 + $reach && $my0 <= $by1 + $reach } {
-            dict set names [$net getName] 1
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $names]
-}
-
 # A marker between a signal net and a held trunk: the router cannot rip the
 # trunk up, and rerouting the signal nets alone twice put them back on the
 # same shorts (two shorts with delaynet_5_clk on Metal5 in run e02). The
@@ -290,14 +222,14 @@ foreach bterm [$block getBTerms] {
 puts "Port nets renamed: $swapped"
 
 # Extraction drops the router's patches, so the database and the DEF are
-# written ahead of it.
-write_db $out/9_final.odb
-write_def $out/9_final.def
+# written ahead of it. The antenna stage reads them and writes 9_final.
+write_db $out/9_eco.odb
+write_def $out/9_eco.def
 
 # ------------------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-extract_corners $out/9_final $out/9_final.odb
-report_timing_files $reports/9_final
-write_verilog $out/9_final.v
+extract_corners $out/9_eco $out/9_eco.odb
+report_timing_files $reports/9_eco_routed
+write_verilog $out/9_eco.v

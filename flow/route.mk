@@ -15,6 +15,8 @@ export ECO_DONT_USE         = sg13g2_buf_1 sg13g2_buf_2
 # The buffer that the ECO puts beside the driver of a net that still breaks
 # the antenna rule after its diode rounds (flow/eco_route.tcl)
 export ANTENNA_BUFFER_CELL  = sg13g2_buf_4
+# Rounds of diodes after the antenna count on the GDS (Makefile, 9_final)
+ANTENNA_ROUNDS              = 3
 export RCX_RULES            = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Layouts of the macros and partitions sit beside their LEF views
