@@ -235,13 +235,12 @@ $(OUT)/9_eco.odb: $(OUT)/8_route.odb $(STAMPS)/eco.sha
 	test -f $(OUT)/9_eco.odb
 
 # The ECO's database is streamed and its antenna ratios are counted layer by
-# layer (scripts/antenna_strict.py), as the router's check does not: it
-# leaves out an SRAM pin's own metal, and it credits a driver that joins the
-# gate only above the layer counted. Each flagged gate gets a diode beside it
-# and its net alone is routed again; the result is streamed and counted
-# again, for at most ANTENNA_ROUNDS rounds. The last database counted, with
-# its GDS, netlist and parasitics, is copied to 9_final, so the GDS handed on
-# is the one that passed the count.
+# layer (scripts/antenna_strict.py). The router's check, which sign-off runs,
+# passed both nets over the limit that this count found in run g09. Each
+# flagged gate gets a diode beside it and its net alone is routed again, and
+# the result is streamed and counted again, for at most ANTENNA_ROUNDS
+# rounds. The last database counted, with its GDS, netlist and parasitics,
+# is copied to 9_final, so the GDS handed on is the one that passed.
 .PHONY: antennas
 antennas: $(OUT)/9_final.odb
 

@@ -266,7 +266,10 @@ The flow stages run per level, each keeping its database under
 `route` (trunk session, then signal session), `eco` (setup session at slow,
 hold session at fast, trunk session, signal route with antenna rounds, and
 a trunk session again for any trunk that a marker or a diode involves, up
-to four passes), `gds` and, for the partition, `views`. The
+to four passes, written as `9_eco`), `gds` (the ECO's layout streamed and
+counted layer by layer for antennas, with a diode beside each flagged gate
+and its net routed again, up to three rounds, written as `9_final` with its
+GDS) and, for the partition, `views`. The
 top takes the partition's routed views with `PARTITION_STAGE=views`. Each
 stage is redone when the content of its sources or settings changes.
 
