@@ -315,13 +315,13 @@ proc macro_input_ratios { master_name } {
 }
 
 # A tied macro input whose own ratio is over the limit gets a tie cell of its
-# own beside the pin, in the pin channel, so that the router joins the two on
-# Metal1 and Metal2. Shared ties joined neighbouring pins on Metal2 and reached
-# them only through Metal3: in run g09 three BIST address pins of bank 0 put
-# their own Metal2 on one gate (224.5 against 200 on the GDS).
+# own in the pin channel. Shared ties joined neighbouring pins on Metal2 and
+# reached them only through Metal3: in run g09 three BIST address pins of
+# bank 0 put their own Metal2 on one gate (224.5 against 200 on the GDS).
+# Returns the new tie cells.
 proc tie_pins_apart { limit } {
   set block [ord::get_db_block]
-  set added 0
+  set ties {}
   set ratios [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -332,7 +332,6 @@ proc tie_pins_apart { limit } {
       dict set ratios [$master getName] [macro_input_ratios [$master getName]]
     }
     set pin_ratios [dict get $ratios [$master getName]]
-    set macro [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       set pin [[$iterm getMTerm] getName]
@@ -349,27 +348,107 @@ proc tie_pins_apart { limit } {
       if { $tie_output == "" } {
         continue
       }
-      set tie_master [[$tie_output getInst] getMaster]
-      set tie [odb::dbInst_create $block $tie_master macro_tie_[incr added]]
-      set tie_net [odb::dbNet_create $block macro_tie_net_$added]
+      set count [expr { [llength $ties] + 1 }]
+      set tie [odb::dbInst_create $block [[$tie_output getInst] getMaster] macro_tie_$count]
+      set tie_net [odb::dbNet_create $block macro_tie_net_$count]
       $iterm disconnect
       $iterm connect $tie_net
       [$tie findITerm [[$tie_output getMTerm] getName]] connect $tie_net
-      set box [$iterm getBBox]
-      if { [$box yMin] <= [$macro yMin] } {
-        set y [expr { [$macro yMin] - [$tie_master getHeight] }]
-      } else {
-        set y [$macro yMax]
-      }
-      $tie setLocation [$box xMin] $y
-      $tie setPlacementStatus PLACED
+      lappend ties [list $tie $iterm]
     }
   }
-  puts "Tie cells of their own beside macro pins: $added"
+  puts "Tie cells of their own beside macro pins: [llength $ties]"
+  return $ties
 }
 
+# Each such tie is placed straight across the channel from its pin, with its
+# output under the pin's Metal2 track, in the row nearest the macro outside
+# the halo where it overlaps no other of these ties, no fixed cell and no
+# blockage. Left to the legalizer beside the pin, 20 of 72 were joined to
+# their pin only through Metal3 (record a04).
+proc place_ties_under_pins { ties halo } {
+  set block [ord::get_db_block]
+  set halo [expr { round($halo * [$block getDbUnitsPerMicron]) }]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "FIRM" && ![[$inst getMaster] isBlock] } {
+      lappend taken [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend taken [$blockage getBBox]
+  }
+  set rows [$block getRows]
+  set placed 0
+  foreach entry $ties {
+    lassign $entry tie iterm
+    set master [$tie getMaster]
+    set macro [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    set output_x ""
+    foreach iterm_of_tie [$tie getITerms] {
+      if { [$iterm_of_tie isOutputSignal] } {
+        foreach mpin [[$iterm_of_tie getMTerm] getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if { $output_x == "" || [$shape getDY] > $tallest } {
+              set tallest [$shape getDY]
+              set output_x [expr { ([$shape xMin] + [$shape xMax]) / 2 }]
+            }
+          }
+        }
+      }
+    }
+    set below [expr { [$pin yMin] <= [$macro yMin] }]
+    set found 0
+    set candidates {}
+    foreach row $rows {
+      set box [$row getBBox]
+      if { $below && [$box yMax] <= [$macro yMin] - $halo } {
+        lappend candidates [list [expr { [$macro yMin] - [$box yMax] }] $row]
+      } elseif { !$below && [$box yMin] >= [$macro yMax] + $halo } {
+        lappend candidates [list [expr { [$box yMin] - [$macro yMax] }] $row]
+      }
+    }
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 7] {
+      set row [lindex $candidate 1]
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set x [expr { [$box xMin] + round(double($pin_x - $output_x - [$box xMin]) / $site) * $site }]
+      set x1 [expr { $x + [$master getWidth] }]
+      if { $x < [$box xMin] || $x1 > [$box xMax] } {
+        continue
+      }
+      set free 1
+      foreach other $taken {
+        if { $x < [$other xMax] && [$other xMin] < $x1 && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax] } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        $tie setOrient [$row getOrient]
+        $tie setLocation $x [$box yMin]
+        lappend taken [$tie getBBox]
+        set found 1
+        incr placed
+        break
+      }
+    }
+    if { !$found } {
+      set y [expr { $below ? [$macro yMin] - [$master getHeight] : [$macro yMax] }]
+      $tie setLocation [$pin xMin] $y
+    }
+    $tie setPlacementStatus PLACED
+  }
+  puts "Tie cells under their macro pins: $placed of [llength $ties], the rest left to the legalizer"
+  return $placed
+}
+
+set macro_ties {}
 if { [info exists ::env(TIE_MACRO_RATIO)] && $::env(TIE_MACRO_RATIO) != "" } {
-  tie_pins_apart $::env(TIE_MACRO_RATIO)
+  set macro_ties [tie_pins_apart $::env(TIE_MACRO_RATIO)]
+  place_ties_under_pins $macro_ties $::env(MACRO_HALO)
 }
 split_tie_nets sg13g2_tielo 8
 split_tie_nets sg13g2_tiehi 8
