@@ -278,10 +278,11 @@ stage is redone when the content of its sources or settings changes.
 builds both levels to GDS and runs `signoff run --record` on each (the
 partition's while the top is laid out; the top's after it, since its
 `levels` check reads the partition's run), then the own checks:
-four-state and scan shift simulation, the trunk report, flat timing and flat
-clock skew and insertion (`make flat-timing flat-clock`, on the netlists and
-parasitics of the two sign-off runs), partition utilization, the
-bad-input cases of those checks (`make test-checks`), and the hand-off
+the layer-by-layer antenna count on both levels' GDS (beside the sign-off
+runs), four-state and scan shift simulation, the trunk report, flat timing
+and flat clock skew and insertion (`make flat-timing flat-clock`, on the
+netlists and parasitics of the two sign-off runs), partition utilization,
+the bad-input cases of those checks (`make test-checks`), and the hand-off
 views of both levels with the partition's abstract check and its
 bad-input cases.
 
@@ -289,8 +290,8 @@ bad-input cases.
     make antenna-strict LEVEL=moose_tdl
 
 count antenna ratios layer by layer on a level's GDS with a run-time copy
-of the kit's antenna deck (`scripts/antenna_strict.py`; record a02). It is
-run by hand after `make signoff` and is not among its checks.
+of the kit's antenna deck (`scripts/antenna_strict.py`; record a02), as
+`make signoff` does.
 
     make handoff LEVEL=tdl_path
     make handoff LEVEL=moose_tdl
@@ -305,7 +306,9 @@ Tools used from the machine: the sign-off command `signoff` (the project's
 sign-off; only SIGNOFF PASS counts), OpenROAD and OpenSTA, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout and its Python module,
 ImageMagick for the pictures, Python 3 with pytest, and the IHP SG13G2 kit
-under `$PDK_ROOT/ihp-sg13g2`.
+under `$PDK_ROOT/ihp-sg13g2`. The flow takes the kit's extraction rules from
+the OpenROAD flow scripts under `$FLOW_HOME` (`/opt/orfs/flow` on this
+machine), so `FLOW_HOME` must be set for any stage from detailed routing on.
 
 ## Layout of the repository
 
