@@ -372,8 +372,9 @@ the layer at which the gate is reached. That metal has no gate of its own
 on Metal2, and a routed Metal2 wire adds it to the gate of any pin that the
 wire joins, so its ratio is taken as unbounded.
 
-An input whose own ratio is above 25 must be joined to a diffusion on
-Metal2 or below. The inputs group as listed below (figures from the LEF of
+An input whose own ratio is above 25 gets a diffusion of its own beside
+the pin, which the router is to join to the pin on Metal2 or below. The
+inputs group as listed below (figures from the LEF of
 ``RM_IHPSG13_2P_512x32_c2_bm_bist``).
 
 =================================  ==================  ===========  ==========================================
@@ -404,13 +405,18 @@ Metal2 and reached them only through Metal3. In run g09 bits 2, 3 and 7 of
 ``B_BIST_ADDR`` in bank 0 were joined on Metal2, and the Metal2 of bits 2
 and 3 came onto the gate of bit 7, for a ratio of 224.5. Each tied input
 over the limit therefore has a tie cell of its own (72 in a partition),
-placed in the pin channel beside its pin, so that the router joins the two
-on Metal1 and Metal2 with a short wire. The ECO does not move such a tie
-towards its load, whose centre lies on the macro's edge.
+placed in the pin channel beside its pin, and its net holds that pin alone,
+so that no other pin's metal can reach its gate. The ECO does not move such
+a tie towards its load, whose centre lies on the macro's edge.
 
-Note that the rule above is a design rule for the SRAM pins only. Every
-routed level is also counted layer by layer on its GDS before it is handed
-on (``9_final``), and a gate that the count flags gets a diode beside it.
+The router does not always take the short way. In run a04b it joined 52 of
+the 72 ties to their pins on Metal2 or below and the other 20 only through
+Metal3. The largest Metal2 that such a pin's gate then saw was 17.5 um2, its
+own metal included, a ratio of 87.
+
+The rule above covers the SRAM pins only. Every routed level is also
+counted layer by layer on its GDS before it is handed on (``9_final``), and
+a gate that the count flags gets a diode beside it.
 
 6 Floorplan
 ===========

@@ -81,3 +81,8 @@ s02,2026-12-22,bb4c7aa,both,synth repeat: 3 pairs of clean clones at two paths g
 s02,2026-12-22,bb4c7aa,tdl_path,place to global route in two clean clones: every stage database byte-identical,-0.157,-2.080,0.052,0,not run,not measured
 a03,2026-12-22,150f664-dirty,moose_tdl,probe: g09's top on the partition LEF with antenna figures and no partition diode to GDS (ECO timing): check_antennas 0; antenna-strict 8 top nets over 200,0.337,0.000,0.054,0,0,285576
 a03,2026-12-22,fdfaa4e,moose_tdl,g09's top with the partition diode rule (412 cells) to GDS (ECO timing): sign-off antenna check PASS; antenna-strict only g09's 2 partition nets,0.328,0.000,0.054,0,0,287796
+a04a,2026-12-22,1f41ada,tdl_path,antenna stage alone on g09's 9_final: 2 pins over 200 (224.5 and 201.0) and one round of 2 diodes then no gate flagged,0.153,0.000,0.049,not run,not run,not measured
+a04b,2026-12-22,1f41ada,tdl_path,synthesis to GDS with ties of their own at the BIST address pins: no gate flagged; sign-off antenna routing drc lvs PASS (area: utilization.py),0.176,0.000,0.070,0,0,336921
+a04c,2026-12-22,e022b23 with ties fixed under their pins (not kept),tdl_path,placement to GDS: stopped in the routed clock balance on GRT-0183,not measured,not measured,not measured,not run,not run,not measured
+a04d,2026-12-22,e022b23 with ties placed under their pins (not kept),tdl_path,placement to GDS: no gate flagged; 56 of 72 ties joined on Metal2 against 52 in a04b (area: utilization.py),0.144,0.000,0.040,0,not run,339099
+a04e,2026-12-22,1f41ada,moose_tdl,antenna stage alone on g09's top with a04a's partition GDS: no gate flagged,0.312,0.000,0.057,not run,not run,not measured
