@@ -409,10 +409,14 @@ placed in the pin channel beside its pin, and its net holds that pin alone,
 so that no other pin's metal can reach its gate. The ECO does not move such
 a tie towards its load, whose centre lies on the macro's edge.
 
-The router does not always take the short way. In run a04b it joined 52 of
-the 72 ties to their pins on Metal2 or below and the other 20 only through
-Metal3. The largest Metal2 that such a pin's gate then saw was 17.5 um2, its
-own metal included, a ratio of 87.
+Each tie is placed straight across the channel from its pin, with its
+output under the pin's Metal2 track, in the nearest row outside the halo
+that is free, and is then legalized with the other cells. The router does
+not always take the short way. In run a04b, with the ties left to the
+legalizer beside their pins, it joined 52 of the 72 ties to their pins on
+Metal2 or below and the other 20 only through Metal3, and in probe a04d,
+with the ties placed as above, 56 of the 72. The largest Metal2 that such a
+pin's gate then saw was 17.5 um2, its own metal included, a ratio of 87.
 
 The rule above covers the SRAM pins only. Every routed level is also
 counted layer by layer on its GDS before it is handed on (``9_final``), and

@@ -165,10 +165,10 @@ the clock net that stopped run g08::
 
 Probe a04d left them to the legalizer from there (71 of 72 stayed within
 0.32 um of the track) and ran to the GDS in 3,398 s. The count passed, with
-setup +0.144 ns and hold +0.040 ns, but the router still joined only 56 of
-the 72 on Metal2 or below. A straight path under the pin does not decide
-the router's layer, so the change was not kept. Neither probe's code is
-committed.
+setup +0.144 ns and hold +0.040 ns, and the router joined 56 of the 72 on
+Metal2 or below, against 52 in a04b. A straight path under the pin does not
+decide the router's layer. a04d's placement is the one committed (commit
+40ef14d) and used from run g11 on; a04c's fixed ties are not.
 
 6. The stage at the top (a04e)
 ==============================
