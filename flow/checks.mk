@@ -49,7 +49,7 @@ flat_env = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_ANALYSIS=$(3) \
   FLAT_SRAM_MASTER=$(FLAT_SRAM_MASTER) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(or $(7),$(FLAT_BLOCK_NETLIST)) \
   FLAT_TOP_SPEF=$(5) FLAT_BLOCK_SPEF=$(6) FLAT_PARASITICS=$(if $(5),spef,none) \
-  FLAT_SDC=constraints/moose_tdl.$(1).sdc FLAT_TOP_REFERENCE_SDC=$(CHECKS_TOP_RUN)/timing/$(1)/$(2)/audit.sdc \
+  FLAT_SDC=constraints/moose_tdl.$(1).sdc FLAT_TOP_REFERENCE_SDC=$(CHECKS_TOP_RUN)/timing/$(1)/$(2)/effective.sdc \
   FLAT_REPORT=$(4).rpt FLAT_FIGURES=$(4).figures
 
 flat_run = $(call flat_env,$(1),$(2),$(3),$(4),$(5),$(6)) $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl > $(4).log 2>&1
