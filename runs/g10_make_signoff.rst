@@ -57,5 +57,18 @@ registers only within one gap or the column, and the ECO puts a
 ``sg13g2_buf_8`` beside any driver other than a buffer that drives a moved
 cell more than 300 um away. Both are first run in g11.
 
-Not checked on g10: the flat checks and the hand-off views ran, but their
-figures are not recorded here, since the levels did not pass.
+4. Own checks
+=============
+
+Four-state simulation and the trunk reports passed (753 and 138 trunk
+nets, no exception), and utilization read 52.1%. The flat sessions at fast
+stopped on a file that the flat check asked for and sign-off had not
+written::
+
+    FLAT-ERROR: missing or empty file build/signoff/moose_tdl/timing/func/fast_1p32V_m40C/audit.sdc
+
+The check read the top's port budget reference pin from sign-off's audit
+SDC, which sign-off writes at the slow corner only. Commit 0877afc reads it
+from the effective SDC, which every corner has. With a prerequisite failed,
+make did not run the rest of ``own-checks``: the scan shift simulations,
+the hand-off views and the abstract check were not run on g10.
