@@ -37,11 +37,6 @@ foreach line [split [string trim [read $channel]] "\n"] {
   if { [$net getSigType] ni {SIGNAL CLOCK} } {
     fail "$inst_name/$pin_name is on [$net getSigType] net [$net getName]"
   }
-  # A trunk stays on its clock layers and is routed by the trunk session,
-  # which this stage does not run.
-  if { [$net getNonDefaultRule] != "NULL" } {
-    fail "$inst_name/$pin_name is on trunk [$net getName]"
-  }
   lappend flagged [list $iterm $net $ratio]
 }
 close $channel
@@ -100,6 +95,20 @@ check_placement -verbose
 puts "Antenna round $round: $diodes diodes, [destroy_wires [lsort -unique $changed]] nets routed again"
 global_route -end_incremental
 puts "Guides cut at gcell lines: [cut_guides_at_gcells]"
+
+# A trunk whose gate was flagged (in run g11 a routed-balance buffer's input
+# at 200.4, its driver joined only above Metal4) keeps to its clock layers:
+# it is routed again alone, with the other nets held, before the signal pass.
+set trunks {}
+foreach name [lsort -unique $changed] {
+  if { [[$block findNet $name] getNonDefaultRule] != "NULL" } {
+    lappend trunks $name
+  }
+}
+if { [llength $trunks] > 0 } {
+  puts "Antenna round $round: trunks routed again alone: $trunks"
+  route_trunk_pass $reports/9_antenna_trunks_$round -droute_end_iter 64 -verbose 1
+}
 
 # ------------------------------------------------------------------------------
 # Route the touched nets

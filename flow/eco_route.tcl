@@ -97,9 +97,15 @@ for { set round 1 } { $round <= 3 } { incr round } {
     lappend trunk_guides {*}[take_guides $net]
   }
   set pins_before [net_pins $block]
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+  }
   repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
   restore_trunk_wires $aside
   give_guides $trunk_guides
+
+  puts "Antenna round $round: [withdraw_fanout_diodes $cells_before] diodes withdrawn from nets at the fanout limit"
   set changed {}
   foreach net [$block getNets] {
     set name [$net getName]
