@@ -65,6 +65,31 @@ proc route_again { tag } {
 
 route_again repair
 
+# A diode is a load, and sign-off holds every driver to the fanout limit of
+# 8: run g11's ECO gave a diode to a net of eight gates. The antenna repair's
+# new diodes on such nets go again (the ECO then buffers the net's driver).
+# Returns how many went.
+proc withdraw_fanout_diodes { cells_before } {
+  set block [ord::get_db_block]
+  set withdrawn 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $cells_before [$inst getName]] || [[$inst getMaster] getName] != "sg13g2_antennanp" } {
+      continue
+    }
+    set loads 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads > 8 } {
+      odb::dbInst_destroy $inst
+      incr withdrawn
+    }
+  }
+  return $withdrawn
+}
+
 # Antenna rounds: diodes on the failing nets, then the nets that got a diode
 # are routed again. A trunk that breaks the rule goes back to the trunk
 # session, so that it stays on the clock layers. The other trunks keep their
