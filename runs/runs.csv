@@ -87,3 +87,5 @@ a04c,2026-12-22,e022b23 with ties fixed under their pins (not kept),tdl_path,pla
 a04d,2026-12-22,e022b23 with ties placed under their pins (not kept),tdl_path,placement to GDS: no gate flagged; 56 of 72 ties joined on Metal2 against 52 in a04b (area: utilization.py),0.144,0.000,0.040,0,not run,339099
 a04e,2026-12-22,1f41ada,moose_tdl,antenna stage alone on g09's top with a04a's partition GDS: no gate flagged,0.312,0.000,0.057,not run,not run,not measured
 g10,2026-12-22,61ac3e1,both,make signoff (one go): tdl_path fails clocks (156 ps at typical) and electrical (0.909 ns); moose_tdl fails levels; flat sessions at fast stopped,0.009,0.000,0.043,0,0,not measured
+g11,2026-12-22,0877afc,tdl_path,make signoff (one go): stopped in the partition's antenna stage (a trunk gate at 200.4) after the ECO; no sign-off,0.139,0.000,0.047,0,0,not measured
+g12,2026-12-22,0877afc,tdl_path,make layouts (second clean clone): byte-identical to g11 at every stage through 9_eco; stopped by hand there,0.139,0.000,0.047,0,0,not measured

@@ -17,29 +17,26 @@ keep-out at the north-east corner. The routed partition is pictured in the
 specification, section 6.2 (`doc/img/tdl_path_final.png`, also from g09).
 Pictures are written by `flow/image.tcl` and reduced with ImageMagick.
 
-**Status: release 1.0 is commit f84a3dd (tag `v1.0`); it passes sign-off
-and its release bars at both levels, and is not signed off in full.** Run
-g09, `make signoff SIGNOFF_THREADS=10` from a clean clone of f84a3dd with
-an empty build folder, rebuilt both levels from the RTL in 4,876 s and
-ended with status 0: SIGNOFF PASS for the partition `tdl_path` (28 checks,
-`--record`; setup +0.153 ns, hold +0.049 ns) and for the top `moose_tdl`
-(29 checks, `--record`; setup +0.312 ns, hold +0.057 ns), and every own
-check of the run passed (flat setup +0.153 ns, flat hold +0.026 ns, clock
-skew 0.433 ns, insertion 4.290 ns, utilization 50.8%, trunk reports with
-no exception, scan shift and four-state simulation, hand-off views and
-abstract check). The release bars (`signoff run --release`) pass on g09's layouts at both
-levels (30 and 31 checks).
+**Status: release 1.0 (commit f84a3dd, tag `v1.0`) is still the current
+release, and it is not signed off in full. Release 1.1 is not made yet.**
+Its attempt, run g11 (`make signoff SIGNOFF_THREADS=8` in one go from a
+clean clone of commit 0877afc, empty build folder, empty HOME), stopped in
+the partition's new GDS antenna stage: the count flagged one gate at 200.4
+on a clock trunk, which that stage then refused to repair (record g11).
+Neither level was signed off in g11, and the top was not built. The fixes
+that followed (the trunk case of the antenna stage, and a diode that broke
+the fanout limit in the ECO) are listed below with what was run of them;
+no one-go run of them has been made.
 
-What is not signed off: a layer-by-layer antenna count on the GDS (`make
-antenna-strict`, an own check run by hand after `make signoff`, not one of
-its checks) flags two nets in the partition, so in each of its four
-copies, over the kit's limit of 200: a tied SRAM input at 224.5 and a net
-of the east column at 201.0 (record g09). Sign-off's antenna check passes
-them; the router's check that it runs leaves out the metal inside an SRAM
-behind its pin (record a02). Both are open below. Earlier one-go runs:
-g06 (commit 36c0b29) passed `make signoff` too, with four nets over the
-limit on the GDS (up to 242.0); g07 failed its flat setup check; g08
-stopped in global routing (GRT-0183).
+Release 1.0 passes sign-off and its release bars at both levels (run g09:
+SIGNOFF PASS, 28 and 29 checks with `--record`, setup +0.153 and +0.312 ns,
+hold +0.049 and +0.057 ns; release bars 30 and 31 checks), and every own
+check that `make signoff` ran at that commit passed. What is not signed
+off in release 1.0: the layer-by-layer antenna count on the GDS flags two
+nets in the partition, so in each of its four copies (224.5 on a tied SRAM
+input and 201.0 on an east-column net), and its hand-off LEFs carry no
+antenna figures. Both are answered in later commits (records a03 and a04),
+which no full `make signoff` has yet passed.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
 under `rtl/`. The layout uses the outline that the frozen RTL's measured
@@ -50,8 +47,10 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures of run g09 (`make signoff` in one go at commit f84a3dd, both levels
-signed off with `--record` inside it). Every run is listed in
+figures of run g09 (`make signoff` in one go at commit f84a3dd, release
+1.0, both levels signed off with `--record` inside it). No later run has
+replaced them: run g10 failed two partition checks and g11 stopped before
+sign-off (records g10 and g11). Every run is listed in
 `runs/runs.csv`, and each record named in the last column is in `runs/`.
 
 | Target | Limit | Measured | Run |
@@ -73,6 +72,48 @@ signed off with `--record` inside it). Every run is listed in
 ## Closed and open
 
 Closed:
+- No partition clock net crosses a bank any more (commit 61ac3e1, record
+  k04). Trunks cannot run north or south over an SRAM, and 25 trunks of
+  g09's tree did, so the global router found their only route, through the
+  east column, in its overflow iterations, dropped the trunk rule there
+  (GRT-0273) and twice crashed after it (GRT-0183). Delay buffers that the
+  tree builder strands beyond a bank move back into their gap, and the loads
+  of a tree net in a far gap move behind a buffer in the column. Runs g10
+  and g11 logged no GRT-0273 in the routed balance or the global route (38
+  and 15 extra iterations, against 96 in g09).
+- Synthesis repeats exactly (commit 45c0941, record s02): `splitnets` added
+  wires in heap-address order, and a `sort` before the generated names are
+  numbered fixes it. Runs g11 and g12, two clean clones of one commit, gave
+  byte-identical databases at every stage that both reached (record g11).
+- Tied SRAM inputs whose own metal in the LEF gives a ratio over 25 (the
+  BIST address pins, 72 per partition) get a tie cell of their own in the
+  pin channel under the pin (specification, section 5.3; record a04).
+- A GDS antenna stage after the ECO (`9_eco` to `9_final`): the level's GDS
+  is counted layer by layer, each flagged gate gets a diode beside it and
+  its net is routed again, up to three rounds, and the stage fails on a
+  gate left over. On g09's routed partition one round cleared both of
+  release 1.0's nets (record a04). The count is also an own check of `make
+  signoff` at both levels.
+- Antenna figures (`ANTENNAGATEAREA`, `ANTENNADIFFAREA`, partial metal and
+  cut areas by layer) on every signal pin of both hand-off LEFs and of the
+  partition view that the top reads (`scripts/lef_antenna.py`; integration
+  notes, section 10.5). The abstract check compares them with a recount on
+  the routed database and fails on a copy with one figure damaged. With
+  them the top keeps a diode beside 412 of the 1,532 partition pins, those
+  whose own metal calls for one (record a03).
+- The mutant that inverts `u_commit.load` for the ramp field is caught: in
+  test mode the open clock gates reload the pending set between the last
+  two `clk` edges before a commit's load, and part `open_gates` of the
+  `commit_cases` run sees the difference (design review; 19 of 20 control
+  mutants caught at the top).
+- The top's 0.2 ns setup margin is derived in the specification (section
+  11.1) from the two port budget reference pins of g07 and g09, and the
+  flat check now reports their shift on every run.
+- Run g10's two misses (record g10): the routed balance gives one delay
+  buffer to a net's registers only within one gap or the column, and the
+  ECO buffers a driver other than a buffer that drives a moved cell over
+  300 um away (commit a62920d). g11's ECO reported no slew miss at slow;
+  its typical corner, where g10's clock slew miss lay, was not timed.
 - Both levels at the frozen outline, built by `make signoff` in one go
   (run g09, commit f84a3dd): SIGNOFF PASS at the partition (28 checks) and
   the top (29 checks), both with `--record`, and every own check of the run:
@@ -188,43 +229,35 @@ Closed:
   in two clones.
 
 Open:
-- Antennas on the GDS, release 1.0: the layer-by-layer count (`make
-  antenna-strict`) fails on g09's layout with two nets in each partition:
-  a tied SRAM input whose tie cell joins the pin's Metal2, the SRAM's own
-  metal behind the pin included, only through Metal3 (224.5 against 200),
-  and a net of two gates in the east column whose driver joins above
-  Metal4 (201.0). Sign-off's antenna check passes both levels: the
-  router's `check_antennas` leaves out an SRAM pin's own metal, given in
-  its LEF as `ANTENNAPARTIALMETALAREA` (record a02), and the kit's deck
-  credits a driver that only a higher metal joins. The count is not part of
-  `make signoff`; it runs in about 15 minutes on the top's GDS. Not mended.
-- Run g08 (commit 5aa143e, the flow of release 1.0) stopped in the
-  partition's first global route with GRT-0183, a heap underflow in the
-  router's 3D maze routing on a clock net below a clock gate that carries
-  the trunk rule, during the extra iterations to remove overflow (record
-  g08). Run g09 of the same flow passed that stage, so `make signoff` does
-  not pass on every synthesis of the frozen RTL. A rebuild of release 1.0
-  (`make signoff SIGNOFF_THREADS=10` in a clean clone of f84a3dd, empty
-  build folder, 15 cores) synthesized 21,754 cells where g09 had 21,750,
-  and stopped 12 minutes in, in the partition's first global route, the
-  same way: after `GRT-0273 Disabled NDR (to reduce congestion)` on
-  `clknet_4_1_0_g_gate[5].u_gate.gated_clk`, on `clknet_4_9_0_clk_regs` and
-  on `delaynet_11_clk`, extra iteration 34 of 100 ended in `GRT-0183 heap
-  underflow during 3D maze routing` on the first of them. So two of five
-  one-go runs of the release flow have stopped there. The routed balance
-  before it (`6_balance`) had already dropped the trunk rule on the same
-  gated net.
-- The hand-off LEFs of release 1.0 carry no antenna figures. Later
-  commits write `ANTENNAGATEAREA`, `ANTENNADIFFAREA` and the partial metal
-  and cut areas of every signal pin into both hand-off LEFs and into the
-  partition view that the top reads (integration notes, section 10.5), and
-  the top keeps a diode only beside the partition inputs whose own metal
-  calls for one (record a03). No `make signoff` has run with them yet. The
-  router's check leaves out the partial metal behind a pin, so the chip
-  must still count antennas on the merged GDS.
-- `make signoff` has not been run on the repeatable netlists of commit
-  bb4c7aa (record s02). They hold g09's cells with other net numbers, so
-  their layout differs from g09's.
+- Release 1.1 is not made. Run g11 stopped in the partition's antenna
+  stage on a clock trunk's gate at 200.4 (`clkbuf_route_balance_97/A`,
+  whose trunk's driver joins only above Metal4), which that stage then
+  refused, since a trunk must be routed again in a trunk session. Its ECO
+  had also put a diode on a net of eight gates, so that `place8953/X`
+  drives 9 loads against the fanout limit of 8. Commit 6409dd6 gives the
+  stage a trunk pass for such a net and makes the ECO withdraw a diode from
+  a net at the fanout limit (record g11, section 4, says what was run of
+  them). No one-go `make signoff` has run since, so neither level is signed
+  off at a commit after release 1.0, the release bars were not run, and the
+  release record with the worst paths of each level is not written.
+- Release 1.0's two GDS antenna nets and its LEFs without antenna figures
+  are answered in later commits (records a03 and a04) but not in a run
+  that passed `make signoff`.
+- GRT-0183 is a fault of the installed OpenROAD (26Q2): its 3D maze route
+  aborts when it finds no legal path for an edge. The flow's way into it,
+  trunks across the banks, is closed (record k04), and no run or kept probe
+  since has dropped a trunk rule. Two probes reached it without a dropped
+  rule, a variant of the bridges that was not kept (k04) and SRAM ties
+  fixed under their pins (a04c), so a layout can still meet it.
+- The clock nets still overflow in the global route's first extra
+  iterations: on g09's placement with the kept tree, 33 trunk edges at
+  iteration 5, 5 at iteration 10, 1 at 15 and none later (record k04), in
+  channel rows where several trunks leave for the column and on the L
+  route of one trunk from a channel to a bridge in the band.
+- Of the 72 tie cells of their own, the router joined 16 (probe a04d, the
+  committed placement) to 20 (run a04b) to their pins only through Metal3;
+  their gates then see at most 17.5 um2 of Metal2, a ratio of 87, which the
+  count passes.
 - The top's guides are not applied (runs n02, n03). The register file's
   region stopped the resizer (RSZ-2008: its registers piled up at the
   region's corners); the first combiner level's regions placed, but the
@@ -238,7 +271,10 @@ Open:
   for the corner `fast_1p32V_m40C` at both levels.
 - Mutant survivors that are argued equivalent in the design review:
   `apply_pending` never reset in `tdl_path` and `cfg_apply` stuck at 1 in a
-  profile load.
+  profile load. Neither argument has been checked against test mode.
+- The column bridge of the clock tree is made by the same database edits as
+  the routed balance's delay buffer (`flow/clock_tree.tcl` and
+  `flow/routed_balance.tcl`); the two are not yet one procedure.
 
 ## Building and testing
 
