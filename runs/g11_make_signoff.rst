@@ -103,4 +103,24 @@ nets held, before the signal pass (``route_trunk_pass`` of
 put on a net that already drives eight gates, and leaves that net to the
 buffer beside its driver. What these were seen to do is in section 4.
 
-FIX_RESULTS
+4. The fixes run on g11's partition
+===================================
+
+The antenna stage of commit 6409dd6 alone (``make LEVEL=tdl_path THREADS=8
+antennas`` in g11's clone, from g11's ``9_eco``) counted the same pin,
+placed the diode ``gds_antenna_1_1`` beside ``clkbuf_route_balance_97/A``
+and routed ``clknet_3_3_0_clk_regs`` again alone, with 758 other trunks
+held as blockages and the other nets' wires in place. After 47 router
+iterations the trunk pass left two Metal4 spacing violations between the
+trunk and held shapes at (627.3, 285.4), in the pin channel of banks 0 and
+1, and the stage stopped::
+
+    FLOW-ERROR: trunk pass left 2 violations, see build/flow/tdl_path/reports/9_antenna_trunks_1.rpt
+
+So a trunk that must be routed again cannot always find its way among the
+signal wires as they lie. The ECO's own trunk sessions route a trunk before
+the signal nets around it, which this stage would have to do as well, with
+every touched signal net routed again after it. That is not done, and the
+trunk case stays open.
+
+FIX_G13
