@@ -420,7 +420,10 @@ pin's gate then saw was 17.5 um2, its own metal included, a ratio of 87.
 
 The rule above covers the SRAM pins only. Every routed level is also
 counted layer by layer on its GDS before it is handed on (``9_final``), and
-a gate that the count flags gets a diode beside it.
+a gate that the count flags gets a diode beside it. A flagged gate on a
+clock trunk is not yet mended: its trunk must be routed again on the clock
+layers, and in run g11 that route left two spacing violations against the
+wires around it.
 
 6 Floorplan
 ===========
