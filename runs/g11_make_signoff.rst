@@ -123,4 +123,12 @@ the signal nets around it, which this stage would have to do as well, with
 every touched signal net routed again after it. That is not done, and the
 trunk case stays open.
 
-FIX_G13
+The ECO of commit ffdd8fb was run from g11's ``8_route`` in a copy of
+g11's build (run g13, ``make LEVEL=tdl_path THREADS=8 gds views``, which
+redid only the ECO and the antenna stage). Its first antenna round
+withdrew one diode from a net at the fanout limit, and no net was left
+over the router's rule, so no buffer was needed. Its routed figures were
+setup +0.140 ns and hold +0.048 ns at one corner a session, with no slew,
+capacitance or fanout miss. The antenna stage then counted the same trunk
+gate at 200.4, and its trunk pass left the same two Metal4 spacing
+violations at (627.3, 285.4), so g13 stopped there as well.

@@ -89,3 +89,4 @@ a04e,2026-12-22,1f41ada,moose_tdl,antenna stage alone on g09's top with a04a's p
 g10,2026-12-22,61ac3e1,both,make signoff (one go): tdl_path fails clocks (156 ps at typical) and electrical (0.909 ns); moose_tdl fails levels; flat sessions at fast stopped,0.009,0.000,0.043,0,0,not measured
 g11,2026-12-22,0877afc,tdl_path,make signoff (one go): stopped in the partition's antenna stage (a trunk gate at 200.4) after the ECO; no sign-off,0.139,0.000,0.047,0,0,not measured
 g12,2026-12-22,0877afc,tdl_path,make layouts (second clean clone): byte-identical to g11 at every stage through 9_eco; stopped by hand there,0.139,0.000,0.047,0,0,not measured
+g13,2026-12-22,ffdd8fb,tdl_path,ECO and antenna stage from g11's 8_route (copied build): ECO clean (1 diode withdrawn; no slew/cap/fanout miss); antenna stage stopped on the trunk gate at 200.4 (trunk pass left 2 Metal4 spacing violations),0.140,0.000,0.048,0,2,not measured
