@@ -236,9 +236,11 @@ Open:
   had also put a diode on a net of eight gates, so that `place8953/X`
   drives 9 loads against the fanout limit of 8. Commit 6409dd6 gives the
   stage a trunk pass for such a net and makes the ECO withdraw a diode from
-  a net at the fanout limit. On g11's partition the trunk pass left two
-  Metal4 spacing violations against the held wires and stopped, so the
-  trunk case is not mended (record g11, section 4). No one-go `make signoff` has run since, so neither level is signed
+  a net at the fanout limit. Run g13 redid g11's partition ECO with the
+  withdrawal (no slew, capacitance or fanout miss, setup +0.140 ns, hold
+  +0.048 ns) and met the same trunk gate; the trunk pass left two Metal4
+  spacing violations against the held wires and stopped, so the trunk case
+  is not mended (record g11, section 4). No one-go `make signoff` has run since, so neither level is signed
   off at a commit after release 1.0, the release bars were not run, and the
   release record with the worst paths of each level is not written.
 - Release 1.0's two GDS antenna nets and its LEFs without antenna figures
