@@ -23,10 +23,11 @@ Its attempt, run g11 (`make signoff SIGNOFF_THREADS=8` in one go from a
 clean clone of commit 0877afc, empty build folder, empty HOME), stopped in
 the partition's new GDS antenna stage: the count flagged one gate at 200.4
 on a clock trunk, which that stage then refused to repair (record g11).
-Neither level was signed off in g11, and the top was not built. The fixes
-that followed (the trunk case of the antenna stage, and a diode that broke
-the fanout limit in the ECO) are listed below with what was run of them;
-no one-go run of them has been made.
+Neither level was signed off in g11, and the top was not built. Of the
+fixes that followed, the ECO's withdrawal of a diode that broke the fanout
+limit ran clean on g11's partition (run g13), and the antenna stage's pass
+for a trunk left two spacing violations there, so the trunk case is open.
+No one-go run has been made since.
 
 Release 1.0 passes sign-off and its release bars at both levels (run g09:
 SIGNOFF PASS, 28 and 29 checks with `--record`, setup +0.153 and +0.312 ns,
@@ -295,9 +296,9 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 6 minutes 46 seconds in a clean clone with an empty HOME (commit
-f84a3dd, `.ci/run`), while run g09 used 10 threads of the machine; later
-commits change only records and documents.
+took 6 minutes 43 seconds in a clean clone with an empty HOME (commit
+4551026, `.ci/run`), beside run g13 at 8 threads; later commits change only
+the pending list, records and documents.
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
