@@ -242,7 +242,13 @@ proc fixed_copy { net wire first } {
   $copy append $wire
 }
 
-proc hold_trunks { nets } {
+# With bloat 0 the blockages keep the shapes' own size: in a trunk pass the
+# nets routed carry the trunk rule, and the router keeps the rule's spacing
+# from a blockage by itself. Widened as well, the spacing counted twice, and
+# a trunk routed again by the antenna stage of run g13 found no legal access
+# to a buffer's input beside the held trunk on its output (two Metal4
+# spacing markers against blockages at (627.3, 285.4)).
+proc hold_trunks { nets { bloat_blockages 1 } } {
   set block [ord::get_db_block]
   set wires {}
   set blockages {}
@@ -251,7 +257,7 @@ proc hold_trunks { nets } {
     if { $wire == "NULL" } {
       continue
     }
-    set bloat [rule_spacing_bloat $net]
+    set bloat [expr { $bloat_blockages ? [rule_spacing_bloat $net] : [dict create] }]
     set boxes [wire_boxes $wire]
     if { [llength $boxes] == 0 } {
       fail "trunk [$net getName] has a wire without shapes"
@@ -355,7 +361,7 @@ proc route_trunk_pass { drc_prefix args } {
       lappend routed $net
     }
   }
-  set hold [hold_trunks $routed]
+  set hold [hold_trunks $routed 0]
   puts "Trunk pass: [llength $open] trunk nets to route, [llength $routed] held as blockages,\
     [llength $held] other nets held"
   set_routing_layers -signal $::env(CLOCK_ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
