@@ -421,9 +421,11 @@ pin's gate then saw was 17.5 um2, its own metal included, a ratio of 87.
 The rule above covers the SRAM pins only. Every routed level is also
 counted layer by layer on its GDS before it is handed on (``9_final``), and
 a gate that the count flags gets a diode beside it. A flagged gate on a
-clock trunk is not yet mended: its trunk must be routed again on the clock
-layers, and in run g11 that route left two spacing violations against the
-wires around it.
+clock trunk gets its diode in the same way, and the trunk is then routed
+again alone on the clock layers with the other trunks held at their own
+size, before the signal nets are routed. In run g14 the partition's count
+flagged one such gate (200.4 on a routed-balance buffer's input), and one
+round left no gate flagged.
 
 6 Floorplan
 ===========
