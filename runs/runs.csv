@@ -90,3 +90,6 @@ g10,2026-12-22,61ac3e1,both,make signoff (one go): tdl_path fails clocks (156 ps
 g11,2026-12-22,0877afc,tdl_path,make signoff (one go): stopped in the partition's antenna stage (a trunk gate at 200.4) after the ECO; no sign-off,0.139,0.000,0.047,0,0,not measured
 g12,2026-12-22,0877afc,tdl_path,make layouts (second clean clone): byte-identical to g11 at every stage through 9_eco; stopped by hand there,0.139,0.000,0.047,0,0,not measured
 g13,2026-12-22,ffdd8fb,tdl_path,ECO and antenna stage from g11's 8_route (copied build): ECO clean (1 diode withdrawn; no slew/cap/fanout miss); antenna stage stopped on the trunk gate at 200.4 (trunk pass left 2 Metal4 spacing violations),0.140,0.000,0.048,0,2,not measured
+p1,2026-12-22,1b65a85,tdl_path,antenna stage alone on g13's 9_eco (copied build): trunk pass 0 markers; no gate flagged after one round,0.140,0.000,0.048,0,0,not measured
+g14,2026-12-22,1b65a85,both,make signoff (one go): tdl_path fails only on two pending rows under which nothing failed (clocks and electrical pass); antenna stage one round at each level; the top's results were lost with the machine before they were read,0.140,0.000,0.048,0,0,not measured
+q1,2026-12-22,1b65a85 with bridges staggered in six lanes (not kept),tdl_path,global route from g14's 6_cts_balanced: clock nets in extra iterations until iteration 30 (baseline 15); rejected,not measured,not measured,not measured,0,not run,not measured
