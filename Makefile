@@ -359,9 +359,17 @@ signoff-steps:
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: test-four-state trunks flat-timing flat-clock utilization test-checks
+# Each own check is a prerequisite of its own, so that under make -k a
+# check that fails does not keep the others from running.
+own-checks: test-four-state trunks flat-timing flat-clock utilization test-checks \
+            own-scan-sim own-handoff
+
+.PHONY: own-scan-sim own-handoff
+own-scan-sim:
 	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path THREADS=4 scan-sim
 	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl THREADS=4 PARTITION_STAGE=views scan-sim
+
+own-handoff:
 	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path handoff abstract-check test-abstract-check
 	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl handoff
 

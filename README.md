@@ -19,15 +19,16 @@ Pictures are written by `flow/image.tcl` and reduced with ImageMagick.
 
 **Status: release 1.0 (commit f84a3dd, tag `v1.0`) is still the current
 release, and it is not signed off in full. Release 1.1 is not made yet.**
-Its attempt, run g11 (`make signoff SIGNOFF_THREADS=8` in one go from a
-clean clone of commit 0877afc, empty build folder, empty HOME), stopped in
-the partition's new GDS antenna stage: the count flagged one gate at 200.4
-on a clock trunk, which that stage then refused to repair (record g11).
-Neither level was signed off in g11, and the top was not built. Of the
-fixes that followed, the ECO's withdrawal of a diode that broke the fanout
-limit ran clean on g11's partition (run g13), and the antenna stage's pass
-for a trunk left two spacing violations there, so the trunk case is open.
-No one-go run has been made since.
+Its attempt, run g16 (`make signoff SIGNOFF_THREADS=8` in one go from a
+clean clone of commit 9cd7c99, empty build folder, empty HOME), gives
+SIGNOFF PASS at both levels with `--record` (28 and 29 checks), and the
+layer-by-layer antenna count flags no gate on either level's GDS. One own
+check fails: the flat clock skew at slow is 0.723 ns against 0.7 ns,
+because the top's clock tree stage put one chain buffer in front of one
+partition's clock pin only (record g16, section 4). A second clean run of
+the same commit, g17, gave byte-identical netlists and databases at every
+stage of both levels and the same result. The release bars were not run
+on g16, since its own checks did not all pass.
 
 Release 1.0 passes sign-off and its release bars at both levels (run g09:
 SIGNOFF PASS, 28 and 29 checks with `--record`, setup +0.153 and +0.312 ns,
@@ -48,27 +49,26 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures of run g09 (`make signoff` in one go at commit f84a3dd, release
-1.0, both levels signed off with `--record` inside it). No later run has
-replaced them: run g10 failed two partition checks and g11 stopped before
-sign-off (records g10 and g11). Every run is listed in
+figures of run g16 (`make signoff` in one go at commit 9cd7c99, both
+levels signed off with `--record` inside it; record g16). Release 1.0's
+figures are those of run g09 (record g09). Every run is listed in
 `runs/runs.csv`, and each record named in the last column is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.153 ns; moose_tdl +0.312 ns (both pass) | g09 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.049 ns; moose_tdl +0.057 ns | g09 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g09 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g09 |
-| Partition utilization | 52% (50% to 54%) | 50.8% of the core less macros and halos (`scripts/utilization.py`) | g09 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g09 |
-| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.433 ns at slow and 0.259 ns at fast over 7,296 sinks, insertion 4.290 ns (passes) | g09 |
-| Flat timing across the hierarchy | no negative slack | setup +0.153 ns in func, +4.574 ns in shift; hold +0.026 ns | g09 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 367 trunk nets, no exception; moose_tdl: 278 trunk nets, no exception | g09 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels, port buffers included | g09 |
-| Static IR drop | 1.25% per level | both levels pass | g09 |
-| DRC, LVS, antennas (sign-off) | no violation | both levels clean | g09 |
-| Antennas, layer by layer on the GDS (own check) | ratio 200 | fails: 2 partition nets (224.5, 201.0); the top's own wiring passes | g09, a02 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.140 ns; moose_tdl +0.453 ns (both pass) | g16 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.048 ns; moose_tdl +0.059 ns | g16 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g16 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g16 |
+| Partition utilization | 52% (50% to 54%) | 52.1% of the core less macros and halos (`scripts/utilization.py`) | g16 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g16 |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | **fails at slow**: skew 0.723 ns at slow and 0.436 ns at fast over 7,296 sinks, insertion 4.834 ns (passes) | g16 |
+| Flat timing across the hierarchy | no negative slack | setup +0.140 ns in func, +4.588 ns in shift; hold +0.007 ns | g16 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 755 trunk nets, no exception; moose_tdl: 131 trunk nets, no exception | g16 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels (sign-off) | g16 |
+| Static IR drop | 1.25% per level | both levels pass | g16 |
+| DRC, LVS, antennas (sign-off) | no violation | both levels clean | g16 |
+| Antennas, layer by layer on the GDS (own check) | ratio 200 | no gate flagged at either level after one repair round each (before: 200.4 on a partition clock trunk's gate, 200.1 on a top gate) | g16 |
 
 ## Closed and open
 
@@ -85,7 +85,9 @@ Closed:
 - Synthesis repeats exactly (commit 45c0941, record s02): `splitnets` added
   wires in heap-address order, and a `sort` before the generated names are
   numbered fixes it. Runs g11 and g12, two clean clones of one commit, gave
-  byte-identical databases at every stage that both reached (record g11).
+  byte-identical databases at every stage that both reached (record g11),
+  and runs g16 and g17 gave byte-identical netlists and databases at every
+  stage of both levels, final databases included (record g16).
 - Tied SRAM inputs whose own metal in the LEF gives a ratio over 25 (the
   BIST address pins, 72 per partition) get a tie cell of their own in the
   pin channel under the pin (specification, section 5.3; record a04).
@@ -230,23 +232,29 @@ Closed:
   in two clones.
 
 Open:
-- Release 1.1 is not made. Run g11 stopped in the partition's antenna
-  stage on a clock trunk's gate at 200.4 (`clkbuf_route_balance_97/A`,
-  whose trunk's driver joins only above Metal4), which that stage then
-  refused, since a trunk must be routed again in a trunk session. Its ECO
-  had also put a diode on a net of eight gates, so that `place8953/X`
-  drives 9 loads against the fanout limit of 8. Commit 6409dd6 gives the
-  stage a trunk pass for such a net and makes the ECO withdraw a diode from
-  a net at the fanout limit. Run g13 redid g11's partition ECO with the
-  withdrawal (no slew, capacitance or fanout miss, setup +0.140 ns, hold
-  +0.048 ns) and met the same trunk gate; the trunk pass left two Metal4
-  spacing violations against the held wires and stopped, so the trunk case
-  is not mended (record g11, section 4). No one-go `make signoff` has run since, so neither level is signed
-  off at a commit after release 1.0, the release bars were not run, and the
-  release record with the worst paths of each level is not written.
+- Release 1.1 is not made. Run g16 (commit 9cd7c99) fails one own check,
+  the flat clock skew at slow: 0.723 ns against 0.7 ns, earliest sink
+  `u_path2/u_bank1.u_macro/B_CLK` at 4.111 ns, latest
+  `u_path1/bank_capture[61]` at 4.834 ns. The top's clock tree stage
+  (`flow/cts_top.tcl`) aims each partition's clock pin at the core
+  registers' middle alone and put one `sg13g2_buf_2` chain buffer in
+  front of `u_path1`'s pin only, which on the routed top makes that pin at
+  least 0.405 ns later than `u_path2`'s (record g16, section 4). Not yet
+  mended; the next try, aiming each chain at the other partitions as well
+  and sizing it from routed estimates, is in the record. Its own checks
+  stopped there: the scan shift simulation, hand-off views and abstract
+  check did not run in g16 (run by hand on its build afterwards; the
+  Makefile now runs them as prerequisites of their own). The release bars
+  were not run, and the hand-off views and pictures of a release are not
+  made.
+- The flat hold slack is +0.007 ns in g16 (+0.026 ns in g09), 52 ps less
+  than the top's +0.059 ns on the same path (`u_path2` into
+  `u_combiner.east_pair[0][0]`); not traced.
 - Release 1.0's two GDS antenna nets and its LEFs without antenna figures
-  are answered in later commits (records a03 and a04) but not in a run
-  that passed `make signoff`.
+  are answered in later commits (records a03 and a04) and pass in run g16
+  (antenna count clean at both levels, abstract check with the antenna
+  figures passed on g16's views by hand), but g16 is not a release, since
+  its flat clock check fails.
 - GRT-0183 is a fault of the installed OpenROAD (26Q2): its 3D maze route
   aborts when it finds no legal path for an edge. The flow's way into it,
   trunks across the banks, is closed (record k04), and no run or kept probe
@@ -257,7 +265,13 @@ Open:
   iterations: on g09's placement with the kept tree, 33 trunk edges at
   iteration 5, 5 at iteration 10, 1 at 15 and none later (record k04), in
   channel rows where several trunks leave for the column and on the L
-  route of one trunk from a channel to a bridge in the band.
+  route of one trunk from a channel to a bridge in the band. On g14's
+  placement (probe q1, record g16, section 7) the clock nets were in the
+  extra iterations until iteration 15: the column beside bank 3 carries
+  the traffic from channels 1 and 3 to the band, and the tree of clock
+  gate 7 runs from channel 3 through it. Staggering the column bridges in
+  six lanes kept the clock nets in overflow until iteration 30, so it was
+  not kept. g16 logged no GRT-0273 at either level and no GRT-0183.
 - Of the 72 tie cells of their own, the router joined 16 (probe a04d, the
   committed placement) to 20 (run a04b) to their pins only through Metal3;
   their gates then see at most 17.5 um2 of Metal2, a ratio of 87, which the
