@@ -93,3 +93,5 @@ g13,2026-12-22,ffdd8fb,tdl_path,ECO and antenna stage from g11's 8_route (copied
 p1,2026-12-22,1b65a85,tdl_path,antenna stage alone on g13's 9_eco (copied build): trunk pass 0 markers; no gate flagged after one round,0.140,0.000,0.048,0,0,not measured
 g14,2026-12-22,1b65a85,both,make signoff (one go): tdl_path fails only on two pending rows under which nothing failed (clocks and electrical pass); antenna stage one round at each level; the top's results were lost with the machine before they were read,0.140,0.000,0.048,0,0,not measured
 q1,2026-12-22,1b65a85 with bridges staggered in six lanes (not kept),tdl_path,global route from g14's 6_cts_balanced: clock nets in extra iterations until iteration 30 (baseline 15); rejected,not measured,not measured,not measured,0,not run,not measured
+g16,2026-12-22,9cd7c99,both,make signoff (one go): SIGNOFF PASS at both levels with --record; antenna count clean at both levels; flat clock skew 0.723 ns at slow against 0.7 ns fails (area: utilization.py 52.1%),0.140,0.000,0.048,0,0,1343286
+g17,2026-12-22,9cd7c99,both,make signoff (one go; second clean clone): byte-identical to g16 at every stage of both levels; same result,0.140,0.000,0.048,0,0,1343286
