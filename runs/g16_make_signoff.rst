@@ -126,6 +126,7 @@ after the run. They are not part of the one-go run::
 
     SCAN-SHIFT PASS: 4 chains, 1460 flip-flops, patterns zeros, ones,
       alternating, reset-zeros, random                               tdl_path
+    SCAN-SHIFT PASS: 20 chains, 7631 flip-flops, same patterns       moose_tdl
     ABSTRACT PASS: tdl_path, 18 of 18 checks passed (the antenna figures
       among them: 2418 figures of 300 pins, largest gap 0.00005 um2)
     abstract check passed the clean views and failed every damaged copy
