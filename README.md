@@ -310,9 +310,9 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 6 minutes 43 seconds in a clean clone with an empty HOME (commit
-4551026, `.ci/run`), beside run g13 at 8 threads; later commits change only
-the pending list, records and documents.
+took 11 minutes 5 seconds in a clean clone with an empty HOME (commit
+834819d, `.ci/run`), beside the hand-off checks of run g16 done by hand;
+later commits change only records, documents and the pending list.
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
