@@ -315,6 +315,22 @@ proc partition_entry { pin } {
   return [[$driver getInst] findITerm A]
 }
 
+# Takes a buffer out of the tree again: its loads go back to its input net
+proc withdraw_buffer { inst } {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  puts "Chain stage $name withdrawn"
+}
+
 proc midrange { values } {
   return [expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 }]
 }
@@ -354,8 +370,14 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
 # flat range are brought together, which gives the least flat spread. The
 # side that arrives early is delayed by a chain of small buffers, whose delay
 # tracks the partition's own buffered tree across corners better than delay
-# cells would. Each chain is sized from the delay of the stages already in
-# place and rounded down, because delay can only be added.
+# cells would. Each chain is sized from the delay of a first trial stage and
+# rounded down, because delay can only be added; where even one stage would
+# overshoot the aim by more than balance_aim, the trial stage is taken out
+# again. A partition is aimed at the registers' middle or at the latest of
+# the other partitions' centres, whichever is earlier, so that no chain
+# carries one partition past the others. In run g16 a single buf_2 stage,
+# kept although it was longer than the gap it closed, took u_path1 from the
+# earliest partition to the latest and left the flat spread at 0.723 ns.
 strengthen_drivers
 set chain_master  sg13g2_buf_2
 set balance_aim   0.04
@@ -378,14 +400,22 @@ for { set pass 1 } { $pass <= 6 } { incr pass } {
     lappend chains $entry [expr { $latest - $registers }] clkbuf_regs_delay
   } else {
     dict for {pin centre} $centres {
-      if { $centre < $registers - $balance_aim } {
+      set others {}
+      dict for {other time} $centres {
+        if { $other != $pin } {
+          lappend others $time
+        }
+      }
+      set aim [expr { min($registers, [tcl::mathfunc::max {*}$others]) }]
+      if { $centre < $aim - $balance_aim } {
         set entry [partition_entry $pin]
-        lappend chains $entry [expr { $registers - [arrival $pin] - $internal_mid }] \
+        lappend chains $entry [expr { $aim - [arrival $pin] - $internal_mid }] \
           clkbuf_[[$pin getInst] getName]_delay
       }
     }
   }
   set inserted 0
+  set withdrawn 0
   foreach {iterm gap name} $chains {
     if { $gap < $stage / 2 } {
       continue
@@ -393,15 +423,23 @@ for { set pass 1 } { $pass <= 6 } { incr pass } {
     set before [arrival $iterm]
     delay_chain $iterm 1 $name
     estimate_parasitics -placement
-    set stage [expr { max(0.02, [arrival $iterm] - $before) }]
-    set count [expr { int(($gap + $balance_aim) / $stage) }]
+    set trial [expr { max(0.02, [arrival $iterm] - $before) }]
+    set count [expr { int(($gap + $balance_aim) / $trial) }]
+    puts [format "Chain %s: gap %.3f ns, trial stage %.3f ns, %d stages" $name $gap $trial $count]
+    if { $count == 0 } {
+      withdraw_buffer [[driver_iterm [$iterm getNet]] getInst]
+      estimate_parasitics -placement
+      incr withdrawn
+      continue
+    }
+    set stage $trial
     if { $count > 1 } {
       delay_chain $iterm [expr { $count - 1 }] $name
     }
-    incr inserted [expr { max(1, $count) }]
+    incr inserted $count
   }
-  puts [format "Balance pass %d: core registers %.3f ns, partition centres %.3f to %.3f ns, %d chain buffers" \
-    $pass $registers $earliest $latest $inserted]
+  puts [format "Balance pass %d: core registers %.3f ns, partition centres %.3f to %.3f ns, %d chain buffers, %d trial stages withdrawn" \
+    $pass $registers $earliest $latest $inserted $withdrawn]
   refresh
   if { $inserted == 0 } {
     break
