@@ -135,6 +135,12 @@ after the run. They are not part of the one-go run::
 4. The flat clock miss
 ======================
 
+Correction (record g18, section 4): the partition spread quoted below,
+2.875 to 3.193 ns, is the partition's routed balance on global-route
+estimates, not a timed figure. Timed flat, each partition's own sinks
+spread about 0.58 ns at slow, so the pins differed by about 0.14 ns, not
+by 0.405 ns or more, and the chain buffer was not the main cause.
+
 The earliest and latest core clock sinks of the flat check at slow are in
 two different partitions::
 

@@ -95,3 +95,5 @@ g14,2026-12-22,1b65a85,both,make signoff (one go): tdl_path fails only on two pe
 q1,2026-12-22,1b65a85 with bridges staggered in six lanes (not kept),tdl_path,global route from g14's 6_cts_balanced: clock nets in extra iterations until iteration 30 (baseline 15); rejected,not measured,not measured,not measured,0,not run,not measured
 g16,2026-12-22,9cd7c99,both,make signoff (one go): SIGNOFF PASS at both levels with --record; antenna count clean at both levels; flat clock skew 0.723 ns at slow against 0.7 ns fails (area: utilization.py 52.1%),0.140,0.000,0.048,0,0,1343286
 g17,2026-12-22,9cd7c99,both,make signoff (one go; second clean clone): byte-identical to g16 at every stage of both levels; same result,0.140,0.000,0.048,0,0,1343286
+g18,2026-12-22,8495eb2,both,make signoff (one go; replaced machine): SIGNOFF PASS at both levels with --record; antenna count clean at both levels; partition byte-identical to g16; flat clock skew 0.717 ns at slow against 0.7 ns and flat hold -0.008 ns fail,0.140,0.000,0.048,0,0,1343286
+b1,2026-12-22,8495eb2 with the top's routed balance on partition pins only (not kept),moose_tdl,routed balance and trunk route from g18's 6_cts: pin spread 0.19 ns at slow on the trunk-routed top (g18 0.20); stopped in the signal route; rejected,not measured,not measured,not measured,0,not run,not measured

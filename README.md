@@ -19,16 +19,17 @@ Pictures are written by `flow/image.tcl` and reduced with ImageMagick.
 
 **Status: release 1.0 (commit f84a3dd, tag `v1.0`) is still the current
 release, and it is not signed off in full. Release 1.1 is not made yet.**
-Its attempt, run g16 (`make signoff SIGNOFF_THREADS=8` in one go from a
-clean clone of commit 9cd7c99, empty build folder, empty HOME), gives
-SIGNOFF PASS at both levels with `--record` (28 and 29 checks), and the
-layer-by-layer antenna count flags no gate on either level's GDS. One own
-check fails: the flat clock skew at slow is 0.723 ns against 0.7 ns,
-because the top's clock tree stage put one chain buffer in front of one
-partition's clock pin only (record g16, section 4). A second clean run of
-the same commit, g17, gave byte-identical netlists and databases at every
-stage of both levels and the same result. The release bars were not run
-on g16, since its own checks did not all pass.
+Its latest attempt, run g18 (`make signoff SIGNOFF_THREADS=8` in one go
+from a clean clone of commit 8495eb2, empty build folder, empty HOME),
+gives SIGNOFF PASS at both levels with `--record` (28 and 29 checks), and
+the layer-by-layer antenna count flags no gate on either level's GDS; the
+scan shift, hand-off, abstract, four-state, trunk, flat setup and
+utilization checks pass. Two own checks fail: the flat clock skew at slow
+is 0.717 ns against 0.7 ns, and the flat hold slack is -0.008 ns on one
+path from a partition into the combiner (record g18, sections 4 and 5).
+The release bars were not run, since its own checks did not all pass.
+g18 ran on a replaced machine, and its partition databases are
+byte-identical to those of runs g16 and g17.
 
 Release 1.0 passes sign-off and its release bars at both levels (run g09:
 SIGNOFF PASS, 28 and 29 checks with `--record`, setup +0.153 and +0.312 ns,
@@ -49,26 +50,26 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures of run g16 (`make signoff` in one go at commit 9cd7c99, both
-levels signed off with `--record` inside it; record g16). Release 1.0's
+figures of run g18 (`make signoff` in one go at commit 8495eb2, both
+levels signed off with `--record` inside it; record g18). Release 1.0's
 figures are those of run g09 (record g09). Every run is listed in
 `runs/runs.csv`, and each record named in the last column is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.140 ns; moose_tdl +0.453 ns (both pass) | g16 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.048 ns; moose_tdl +0.059 ns | g16 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g16 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g16 |
-| Partition utilization | 52% (50% to 54%) | 52.1% of the core less macros and halos (`scripts/utilization.py`) | g16 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g16 |
-| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | **fails at slow**: skew 0.723 ns at slow and 0.436 ns at fast over 7,296 sinks, insertion 4.834 ns (passes) | g16 |
-| Flat timing across the hierarchy | no negative slack | setup +0.140 ns in func, +4.588 ns in shift; hold +0.007 ns | g16 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 755 trunk nets, no exception; moose_tdl: 131 trunk nets, no exception | g16 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels (sign-off) | g16 |
-| Static IR drop | 1.25% per level | both levels pass | g16 |
-| DRC, LVS, antennas (sign-off) | no violation | both levels clean | g16 |
-| Antennas, layer by layer on the GDS (own check) | ratio 200 | no gate flagged at either level after one repair round each (before: 200.4 on a partition clock trunk's gate, 200.1 on a top gate) | g16 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.140 ns; moose_tdl +0.322 ns (both pass) | g18 |
+| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.048 ns; moose_tdl +0.047 ns | g18 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g18 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g18 |
+| Partition utilization | 52% (50% to 54%) | 52.1% of the core less macros and halos (`scripts/utilization.py`) | g18 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g18 |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | **fails at slow**: skew 0.717 ns at slow and 0.408 ns at fast over 7,296 sinks, insertion 4.703 ns (passes) | g18 |
+| Flat timing across the hierarchy | no negative slack | setup +0.140 ns in func, +4.614 ns in shift; **hold -0.008 ns fails** (one endpoint) | g18 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 755 trunk nets, no exception; moose_tdl: 128 trunk nets, no exception | g18 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels (sign-off) | g18 |
+| Static IR drop | 1.25% per level | both levels pass | g18 |
+| DRC, LVS, antennas (sign-off) | no violation | both levels clean | g18 |
+| Antennas, layer by layer on the GDS (own check) | ratio 200 | no gate flagged at either level (partition after one repair round, top without one) | g18 |
 
 ## Closed and open
 
@@ -87,7 +88,9 @@ Closed:
   numbered fixes it. Runs g11 and g12, two clean clones of one commit, gave
   byte-identical databases at every stage that both reached (record g11),
   and runs g16 and g17 gave byte-identical netlists and databases at every
-  stage of both levels, final databases included (record g16).
+  stage of both levels, final databases included (record g16). Run g18, on
+  a replaced machine, gave the same partition databases again (record g18,
+  section 7).
 - Tied SRAM inputs whose own metal in the LEF gives a ratio over 25 (the
   BIST address pins, 72 per partition) get a tie cell of their own in the
   pin channel under the pin (specification, section 5.3; record a04).
@@ -232,29 +235,30 @@ Closed:
   in two clones.
 
 Open:
-- Release 1.1 is not made. Run g16 (commit 9cd7c99) fails one own check,
-  the flat clock skew at slow: 0.723 ns against 0.7 ns, earliest sink
-  `u_path2/u_bank1.u_macro/B_CLK` at 4.111 ns, latest
-  `u_path1/bank_capture[61]` at 4.834 ns. The top's clock tree stage
-  (`flow/cts_top.tcl`) aims each partition's clock pin at the core
-  registers' middle alone and put one `sg13g2_buf_2` chain buffer in
-  front of `u_path1`'s pin only, which on the routed top makes that pin at
-  least 0.405 ns later than `u_path2`'s (record g16, section 4). Not yet
-  mended; the next try, aiming each chain at the other partitions as well
-  and sizing it from routed estimates, is in the record. Its own checks
-  stopped there: the scan shift simulation, hand-off views and abstract
-  check did not run in g16 (run by hand on its build afterwards; the
-  Makefile now runs them as prerequisites of their own). The release bars
-  were not run, and the hand-off views and pictures of a release are not
-  made.
-- The flat hold slack is +0.007 ns in g16 (+0.026 ns in g09), 52 ps less
-  than the top's +0.059 ns on the same path (`u_path2` into
-  `u_combiner.east_pair[0][0]`); not traced.
+- Release 1.1 is not made. Run g18 (commit 8495eb2) fails two own
+  checks. The flat clock skew at slow is 0.717 ns against 0.7 ns: earliest
+  sink `u_path3/u_bank1.u_macro/B_CLK` at 3.986 ns, latest
+  `u_path1/bank_capture[61]` at 4.703 ns. Timed flat, each partition's own
+  sinks spread 0.58 ns at slow (SRAM clock pins and gain registers
+  earliest, read-capture registers latest), and the routed top reaches
+  the inner partitions' clock pins about 0.13 ns after the outer ones, which
+  the tree stage's placement estimates put 0.075 ns apart (record g18,
+  section 4; g16's account of a 0.405 ns pin gap was wrong). Commit
+  8495eb2 took out g16's single chain buffer, which moved the skew only
+  from 0.723 to 0.717 ns. Global-route estimates did not order the pins as
+  the routed top does either (probe b1, not kept). Next: balance the four
+  pins on the routed top as a scripted ECO stage on extracted parasitics,
+  or narrow the partition's own spread.
+- The flat hold slack is -0.008 ns in g18 (+0.007 ns in g16, +0.026 ns in
+  g09) on `u_path2/u_gain.out_data[1]` into `u_combiner.east_pair[0][18]`,
+  about 55 ps less than the top's own sign-off (+0.047 ns), which times the
+  partition through its Liberty view. Not traced; the top's hold repair
+  works to 0.05 ns against the views.
 - Release 1.0's two GDS antenna nets and its LEFs without antenna figures
-  are answered in later commits (records a03 and a04) and pass in run g16
-  (antenna count clean at both levels, abstract check with the antenna
-  figures passed on g16's views by hand), but g16 is not a release, since
-  its flat clock check fails.
+  are answered in later commits (records a03 and a04) and pass in runs g16
+  and g18 (antenna count clean at both levels; abstract check with the
+  antenna figures inside g18's one-go run), but neither run is a release,
+  since their flat checks fail.
 - GRT-0183 is a fault of the installed OpenROAD (26Q2): its 3D maze route
   aborts when it finds no legal path for an edge. The flow's way into it,
   trunks across the banks, is closed (record k04), and no run or kept probe
@@ -271,7 +275,8 @@ Open:
   the traffic from channels 1 and 3 to the band, and the tree of clock
   gate 7 runs from channel 3 through it. Staggering the column bridges in
   six lanes kept the clock nets in overflow until iteration 30, so it was
-  not kept. g16 logged no GRT-0273 at either level and no GRT-0183.
+  not kept. g16 and g18 logged no GRT-0273 at either level and no
+  GRT-0183; g18's partition global route ran 15 extra iterations.
 - Of the 72 tie cells of their own, the router joined 16 (probe a04d, the
   committed placement) to 20 (run a04b) to their pins only through Metal3;
   their gates then see at most 17.5 um2 of Metal2, a ratio of 87, which the
