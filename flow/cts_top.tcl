@@ -335,6 +335,62 @@ proc midrange { values } {
   return [expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 }]
 }
 
+# Every partition pin gets a buffer of its own at the pin, and a tree
+# buffer that drives only such pin buffers moves to the middle of them, so
+# the four pins see one structure. In run g18 the builder drove the outer
+# partitions' pins straight from a buf_16 over 700 um of wire and the inner
+# ones through an added buf_8 after 230 um; routed, the inner pins came
+# 0.13 ns later, which with the partitions' own 0.58 ns spread left the
+# flat skew at 0.717 ns.
+proc even_partition_drivers { } {
+  set pin_buffers [dict create]
+  foreach pin [partition_pins] {
+    set entry [partition_entry $pin]
+    dict set pin_buffers [[$entry getInst] getName] 1
+  }
+  set moved {}
+  foreach pin [partition_pins] {
+    set buffer [[driver_iterm [$pin getNet]] getInst]
+    set net [[$buffer findITerm A] getNet]
+    set driver [driver_iterm $net]
+    if { $driver == "NULL" || ![is_clock_buffer [$driver getInst]] } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [lsearch -exact $moved [$inst getName]] >= 0 } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set only_pin_buffers [expr { [llength $loads] >= 2 }]
+    set x 0
+    foreach iterm $loads {
+      if { ![dict exists $pin_buffers [[$iterm getInst] getName]] } {
+        set only_pin_buffers 0
+      }
+      incr x [[$iterm getBBox] xCenter]
+    }
+    if { !$only_pin_buffers } {
+      continue
+    }
+    set x [expr { $x / [llength $loads] - [[$inst getMaster] getWidth] / 2 }]
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $old_y
+    lappend moved [$inst getName]
+    puts [format "Partition driver %s moved from x %.1f to %.1f um, between %d pin buffers" [$inst getName] \
+      [expr { $old_x / double($::dbu) }] [expr { $x / double($::dbu) }] [llength $loads]]
+  }
+  refresh
+  foreach pin [partition_pins] {
+    puts [format "Partition clock pin %s: %.3f ns" [[$pin getInst] getName] [arrival $pin]]
+  }
+}
+even_partition_drivers
+
 # Core registers more than 0.25 ns ahead of the latest one get a buffer in
 # front of them, placed at their centre.
 set balance_window 0.25

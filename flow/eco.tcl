@@ -159,7 +159,12 @@ if { $step == "setup" } {
   # With both corners loaded, the SDC takes one reference pin for the port
   # budgets at both, up to 86 ps from the one sign-off takes at slow alone
   # (run o05); the setup margin covers it.
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
+  # The top works to a larger margin where its level sets one: the flat
+  # check reads paths from a partition into the top about 55 ps tighter
+  # than the top's session, which times the partition through its view
+  # (runs g16 and g18).
+  set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05 }]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.1
   repair_electrical
 }
 

@@ -118,6 +118,10 @@ export GPL_ARGS          = -timing_driven
 # check's budgets start later. The setup margin covers that shift
 # (specification, section 11.1).
 export REPAIR_TIMING_ARGS = -repair_tns 100 -setup_margin 0.2
+# The ECO's hold margin at the top: 0.05 ns as at the partition plus the
+# 55 ps by which the flat check reads a partition-to-top hold path tighter
+# than the top's own session (run g18: flat -0.008 ns, top +0.047 ns).
+export ECO_HOLD_MARGIN    = 0.11
 
 # ------------------------------------------------------------------------------
 # Abstract
