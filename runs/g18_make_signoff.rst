@@ -130,11 +130,10 @@ Two findings correct record g16, section 4:
 
 So the partitions' own spread leaves the four pins about 0.12 ns of the
 0.7 ns limit, and neither the placement estimates nor global-route
-estimates (probe b1, section 6) place the pins to that accuracy. Next to
-try: balance the four partition pins on the routed top, as a scripted ECO
-stage on extracted parasitics (a buffer or a larger driver in front of
-the early pins, their nets routed again), or narrow the partition's own
-spread by bringing its read-capture registers earlier.
+estimates (probe b1, section 6) place the pins to that accuracy. The
+cause lies in the tree's structure rather than in the estimates
+(section 7): the inner pins have one buffer stage more than the outer
+ones.
 
 5. The flat hold miss
 =====================
@@ -169,7 +168,65 @@ extracted), the pins were 1.202, 1.393, 1.343 and 1.309 ns: a spread of
 the signal route. Global-route estimates do not order the pins as the
 routed top does, so the pins need balancing on the routed database.
 
-7. Repeat
+7. Probe b2: even partition drivers (kept, commit 6d0a9a0)
+==========================================================
+
+The trace of the routed top (odb query of the drivers from each partition
+clock pin back to ``clk``) shows why the inner pins come late: the tree
+builder gave each pair of partitions one ``sg13g2_buf_16``
+(``clkbuf_1_0_4_clk`` at x 934.6 um for ``u_path0`` and ``u_path1``,
+``clkbuf_1_1_4_clk`` at x 2,312.2 um for ``u_path2`` and ``u_path3``),
+which drives the outer pin straight over about 700 um of wire, while the
+tree stage's ``partition_entry`` had put a ``sg13g2_buf_8`` at each inner
+pin, about 230 um from the buf_16. The inner pins pay for one more stage.
+
+Commit 6d0a9a0 gives every partition pin a buffer of its own at the pin
+and moves a tree buffer whose loads are only such pin buffers to the middle
+of them. The top's ECO also repairs hold to 0.11 ns (``ECO_HOLD_MARGIN``
+in ``flow/moose_tdl.mk``): the partition's 0.05 ns plus the 55 ps by
+which the flat check reads the partition-to-top path of section 5
+tighter than the top's session.
+
+Probe b2 ran the top from g18's ``5_scan`` with these changes (the
+partition of g18 unchanged, 8 threads) through the ECO stage, by
+``make LEVEL=moose_tdl PARTITION_STAGE=views eco``; the antenna stage
+and sign-off were not run on it::
+
+    Partition driver clkbuf_1_0_4_clk moved from x 934.6 to 711.2 um, between 2 pin buffers
+    Partition driver clkbuf_1_1_4_clk moved from x 2312.2 to 2554.4 um, between 2 pin buffers
+    Partition clock pin u_path0 .. u_path3: 1.222, 1.222, 1.221, 1.221 ns (placement estimates)
+
+Pin arrivals at slow, extracted as sign-off extracts (ns):
+
+================ ======= ======= ======= ======= ======
+Database         u_path0 u_path1 u_path2 u_path3 Spread
+================ ======= ======= ======= ======= ======
+g18 trunks       1.048   1.250   1.235   1.048   0.202
+g18 ``9_eco``    1.209   1.374   1.371   1.180   0.194
+b2 trunks        1.267   1.272   1.266   1.271   0.006
+b2 ``8_route``   1.415   1.423   1.458   1.466   0.051
+================ ======= ======= ======= ======= ======
+
+The ECO's hold session found 127 endpoints under the 0.11 ns margin and
+put in 67 hold buffers (g18: 4 endpoints, 3 buffers); its routed summary
+reads setup +0.222 ns at slow and hold +0.105 ns. The flat check's own
+script (``scripts/flat_sta.tcl``), given b2's ``9_eco`` as a netlist and
+a SPEF extracted as sign-off extracts (``flow/extract.tcl``, capacitance
+scaled 1.12 and 0.88), with g18's partition netlist and SPEFs and g18's
+top reference SDC, gives for func::
+
+    slow  setup clk +0.140 ns; clock clk 7296 sinks min 4.158 max 4.797
+          skew 0.639 ns, insertion 4.797 ns
+    fast  hold clk +0.025 ns; clock clk min 1.552 max 1.968 skew 0.416 ns
+
+The same script and steps on g18's ``9_final`` gave g18's own figures
+(skew 0.717 ns, hold -0.008 ns), so the setup reads what the flat check
+reads. These are probe figures, not a run of ``make signoff``: the
+antenna stage, sign-off and the other own checks were not run on b2, and
+release 1.1 needs a one-go run of commit 6d0a9a0 or later.
+
+8. Repeat
+
 =========
 
 On a replaced machine, g18's partition databases match g16's and g17's

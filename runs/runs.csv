@@ -97,3 +97,4 @@ g16,2026-12-22,9cd7c99,both,make signoff (one go): SIGNOFF PASS at both levels w
 g17,2026-12-22,9cd7c99,both,make signoff (one go; second clean clone): byte-identical to g16 at every stage of both levels; same result,0.140,0.000,0.048,0,0,1343286
 g18,2026-12-22,8495eb2,both,make signoff (one go; replaced machine): SIGNOFF PASS at both levels with --record; antenna count clean at both levels; partition byte-identical to g16; flat clock skew 0.717 ns at slow against 0.7 ns and flat hold -0.008 ns fail,0.140,0.000,0.048,0,0,1343286
 b1,2026-12-22,8495eb2 with the top's routed balance on partition pins only (not kept),moose_tdl,routed balance and trunk route from g18's 6_cts: pin spread 0.19 ns at slow on the trunk-routed top (g18 0.20); stopped in the signal route; rejected,not measured,not measured,not measured,0,not run,not measured
+b2,2026-12-22,6d0a9a0 (probe on g18's partition and 5_scan),moose_tdl,top from the clock tree through the ECO with even partition drivers and a 0.11 ns ECO hold margin: routed pin spread 0.051 ns at slow (g18 0.194); flat check's script on its 9_eco: skew 0.639 ns at slow and hold +0.025 ns; antenna stage and sign-off not run,0.140,0.000,0.025,0,not run,not measured

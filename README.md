@@ -240,20 +240,23 @@ Open:
   sink `u_path3/u_bank1.u_macro/B_CLK` at 3.986 ns, latest
   `u_path1/bank_capture[61]` at 4.703 ns. Timed flat, each partition's own
   sinks spread 0.58 ns at slow (SRAM clock pins and gain registers
-  earliest, read-capture registers latest), and the routed top reaches
-  the inner partitions' clock pins about 0.13 ns after the outer ones, which
-  the tree stage's placement estimates put 0.075 ns apart (record g18,
-  section 4; g16's account of a 0.405 ns pin gap was wrong). Commit
-  8495eb2 took out g16's single chain buffer, which moved the skew only
-  from 0.723 to 0.717 ns. Global-route estimates did not order the pins as
-  the routed top does either (probe b1, not kept). Next: balance the four
-  pins on the routed top as a scripted ECO stage on extracted parasitics,
-  or narrow the partition's own spread.
+  earliest, read-capture registers latest), and the routed top reached the
+  inner partitions' clock pins about 0.13 ns after the outer ones, because
+  the tree gave the inner pins one buffer stage more (record g18, sections
+  4 and 7; g16's account of a 0.405 ns pin gap was wrong). Commit 6d0a9a0
+  gives every partition pin its own buffer and centres the buffer that
+  drives each pair, and raises the top's ECO hold margin to 0.11 ns. Probe
+  b2 ran the top with it on g18's partition through the ECO: routed pin
+  spread 0.051 ns (g18 0.194 ns); the flat check's script on that
+  database reads skew 0.639 ns at slow and hold +0.025 ns. These are probe
+  figures: no one-go `make signoff` of 6d0a9a0 has run, and its antenna
+  stage, sign-off and own checks are not yet known.
 - The flat hold slack is -0.008 ns in g18 (+0.007 ns in g16, +0.026 ns in
   g09) on `u_path2/u_gain.out_data[1]` into `u_combiner.east_pair[0][18]`,
   about 55 ps less than the top's own sign-off (+0.047 ns), which times the
-  partition through its Liberty view. Not traced; the top's hold repair
-  works to 0.05 ns against the views.
+  partition through its Liberty view. The gap is not traced; commit
+  6d0a9a0 repairs the top's hold to 0.11 ns to cover it (probe b2: flat
+  hold +0.025 ns, 67 hold buffers at the top against 3 in g18).
 - Release 1.0's two GDS antenna nets and its LEFs without antenna figures
   are answered in later commits (records a03 and a04) and pass in runs g16
   and g18 (antenna count clean at both levels; abstract check with the
@@ -315,9 +318,10 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 11 minutes 5 seconds in a clean clone with an empty HOME (commit
-834819d, `.ci/run`), beside the hand-off checks of run g16 done by hand;
-later commits change only records, documents and the pending list.
+took 12 minutes in a clean clone with an empty HOME (commit 6d0a9a0,
+`.ci/run`, 719 s), with the machine otherwise idle but for probe b2's
+route; later commits change only records, documents and the pending
+list.
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
