@@ -29,7 +29,12 @@ is 0.717 ns against 0.7 ns, and the flat hold slack is -0.008 ns on one
 path from a partition into the combiner (record g18, sections 4 and 5).
 The release bars were not run, since its own checks did not all pass.
 g18 ran on a replaced machine, and its partition databases are
-byte-identical to those of runs g16 and g17.
+byte-identical to those of runs g16 and g17. Commit 6d0a9a0 mends the
+cause of both misses in the top's clock tree and ECO stages; probe b2,
+the top laid out with it on g18's partition through the ECO, reads flat
+skew 0.639 ns and flat hold +0.025 ns with the flat check's own script.
+No one-go run of that commit has been made yet, so neither miss is
+closed.
 
 Release 1.0 passes sign-off and its release bars at both levels (run g09:
 SIGNOFF PASS, 28 and 29 checks with `--record`, setup +0.153 and +0.312 ns,
