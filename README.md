@@ -258,10 +258,23 @@ Open:
   stage, sign-off and own checks are not yet known.
 - The flat hold slack is -0.008 ns in g18 (+0.007 ns in g16, +0.026 ns in
   g09) on `u_path2/u_gain.out_data[1]` into `u_combiner.east_pair[0][18]`,
-  about 55 ps less than the top's own sign-off (+0.047 ns), which times the
-  partition through its Liberty view. The gap is not traced; commit
-  6d0a9a0 repairs the top's hold to 0.11 ns to cover it (probe b2: flat
-  hold +0.025 ns, 67 hold buffers at the top against 3 in g18).
+  about 55 ps less than the top's own sign-off (+0.047 ns). Traced in
+  probe f05 on g18's files: 46 ps come from the standard-cell view at
+  fast (the flat check reads the kit's view, revision 0.1.4, whose pin
+  capacitance ranges widen every hold check; sign-off reads the installed
+  flow's platform copy, revision 0.1.3, whose ranges are nominal), and
+  9 ps from timing the partition flat rather than through its Liberty
+  view. Commit 6d0a9a0 repairs the top's hold to 0.11 ns to cover both
+  (probe b2: flat hold +0.025 ns, 67 hold buffers at the top against 3 in
+  g18).
+- Sign-off times the typical and fast corners with the platform's
+  standard-cell views, and the flow's repairs read the kit's fast view
+  without its ranges, as sign-off times it; only the flat check reads the
+  kit's view as it stands. With both sign-off configurations naming the
+  kit's views at typical and fast, `signoff run --only timing` on g18's
+  layouts passes at both levels with hold +0.025 ns (partition) and
+  +0.017 ns (top) (probe f05, not a recorded run). Making that the
+  configuration needs a one-go run of its own; not done.
 - Release 1.0's two GDS antenna nets and its LEFs without antenna figures
   are answered in later commits (records a03 and a04) and pass in runs g16
   and g18 (antenna count clean at both levels; abstract check with the
