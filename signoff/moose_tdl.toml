@@ -27,6 +27,19 @@ sdc  = ["constraints/moose_tdl.shift.sdc"]
 name = "slow_1p08V_125C_aged"
 lib  = ["build/grade/sg13g2_stdcell_slow_1p08V_125C_aged.lib"]
 
+# The kit's own standard-cell views at typical and fast, the ones that the
+# flow and the flat check read. Without these entries the typical and fast
+# corners would take the installed flow's platform copies (revision 0.1.3),
+# whose pin capacitance ranges are nominal; the kit's views (revision 0.1.4)
+# carry real ranges, which widen every hold check (record f05).
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
 # Kit SRAM of every path partition
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
