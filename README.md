@@ -267,14 +267,16 @@ Open:
   view. Commit 6d0a9a0 repairs the top's hold to 0.11 ns to cover both
   (probe b2: flat hold +0.025 ns, 67 hold buffers at the top against 3 in
   g18).
-- Sign-off times the typical and fast corners with the platform's
-  standard-cell views, and the flow's repairs read the kit's fast view
-  without its ranges, as sign-off times it; only the flat check reads the
-  kit's view as it stands. With both sign-off configurations naming the
-  kit's views at typical and fast, `signoff run --only timing` on g18's
-  layouts passes at both levels with hold +0.025 ns (partition) and
-  +0.017 ns (top) (probe f05, not a recorded run). Making that the
-  configuration needs a one-go run of its own; not done.
+- Sign-off timed the typical and fast corners with the platform's
+  standard-cell views up to run g18; the flow's repairs read the kit's fast
+  view without its ranges, as that sign-off timed it, and only the flat
+  check read the kit's view as it stands. Since commit 1299734 both
+  sign-off configurations name the kit's views at typical and fast (record
+  f05). On g18's layouts `signoff run --only timing` with them passes at
+  both levels with hold +0.025 ns (partition) and +0.017 ns (top), against
+  +0.048 and +0.047 ns with the platform's views (probe f05, not a
+  recorded run). The flow's repairs still read the fast view without its
+  ranges.
 - Release 1.0's two GDS antenna nets and its LEFs without antenna figures
   are answered in later commits (records a03 and a04) and pass in runs g16
   and g18 (antenna count clean at both levels; abstract check with the
