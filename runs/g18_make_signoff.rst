@@ -226,7 +226,6 @@ antenna stage, sign-off and the other own checks were not run on b2, and
 release 1.1 needs a one-go run of commit 6d0a9a0 or later.
 
 8. Repeat
-
 =========
 
 On a replaced machine, g18's partition databases match g16's and g17's
