@@ -467,49 +467,50 @@ worst of each term at each corner.
 11.2 Results
 ------------
 
-The check passed all 17 items on the views of the partition's layout of
-run g09, the layout of release 1.0 (record g09), and all 18 items on views
-written with antenna figures from the same layout (record a03), where the
-largest gap of a figure was 0.00005 um2. The largest gaps of the timing
-items are listed below.
+The check passed all 18 items, antenna figures among them (2,418 figures
+of 300 pins, largest gap 0.00005 um2), on the views of run g19, the layout
+of release 1.1 (record g19). The largest gaps of the timing items are
+listed below.
 
 =====================  ==================  ==================  =============
 Corner                 Clock-to-output     Setup and hold      Insertion
 =====================  ==================  ==================  =============
-slow_1p08V_125C_aged   1.0 ps of 5.3 ps    0.0 ps of 0.1 ps    0.0 ps
-typ_1p20V_25C          1.0 ps of 4.2 ps    0.0 ps of 0.1 ps    0.0 ps
-fast_1p32V_m40C        1.0 ps of 3.9 ps    0.0 ps of 0.1 ps    0.0 ps
+slow_1p08V_125C_aged   1.2 ps of 5.1 ps    0.0 ps of 0.1 ps    0.0 ps
+typ_1p20V_25C          1.2 ps of 4.0 ps    0.0 ps of 0.1 ps    0.0 ps
+fast_1p32V_m40C        1.3 ps of 3.7 ps    0.0 ps of 0.1 ps    0.0 ps
 =====================  ==================  ==================  =============
 
-The insertion delay at the partition's clock pin is 2.206 to 2.615 ns at
-slow aged, 1.300 to 1.586 ns at typical and 0.899 to 1.123 ns at fast over
+The insertion delay at the partition's clock pin is 2.537 to 3.135 ns at
+slow aged, 1.435 to 1.901 ns at typical and 0.953 to 1.337 ns at fast over
 1,468 sinks, with an ideal edge at the pin; with a 400 ps edge at the pin
-the layout gives 2.402 to 2.779 ns, 1.443 to 1.700 ns and 1.009 to
-1.206 ns. The layout's early clock-to-output time lies up to 64.5 ps
-(slow aged), 44.3 ps (typical) and 34.9 ps (fast) below the late one that
+the layout gives 2.703 to 3.300 ns, 1.577 to 2.015 ns and 1.063 to
+1.420 ns. The layout's early clock-to-output time lies up to 62.9 ps
+(slow aged), 43.4 ps (typical) and 34.5 ps (fast) below the late one that
 the model gives for both, so hold at the chip's inputs fed by the partition
 is read optimistically by up to that much.
 
 12 Sign-off status
 ==================
 
-Release 1.0 is the layout of run g09, ``make signoff`` in one go from a
-clean checkout of commit f84a3dd. The partition ``tdl_path`` and the top
-``moose_tdl`` pass sign-off (partition setup +0.153 ns, hold +0.049 ns;
-top setup +0.312 ns, hold +0.057 ns at their own boundaries), the flat
-timing and clock checks over both levels pass (setup +0.153 ns, hold
-+0.026 ns, clock skew 0.433 ns and insertion 4.290 ns at slow aged), and
-the release bars pass at both levels.
+Release 1.1 is the layout of run g19, ``make signoff`` in one go from a
+clean checkout of commit 7d00277 (record g19). The partition ``tdl_path``
+and the top ``moose_tdl`` pass sign-off (partition setup +0.140 ns, hold
++0.025 ns; top setup +0.261 ns, hold +0.080 ns at their own boundaries,
+hold on the kit's fast cell view with its pin capacitance ranges), the
+flat timing and clock checks over both levels pass (setup +0.140 ns, hold
++0.025 ns, clock skew 0.639 ns and insertion 4.797 ns at slow aged), the
+layer-by-layer antenna count flags no gate on either level's GDS, and the
+release bars pass at both levels.
 
-Not signed off: counted layer by layer on the GDS, two nets in each
-partition exceed the kit's antenna ratio of 200: a tied SRAM input
-(224.5) and a net of the east column (201.0). Sign-off's antenna check
-passes them, since it leaves out the SRAM pins' own metal. The SRAM
-address pins carry a diode each, and the top's inputs but the clocks a
-diode each beside their pins. The README lists what is closed and what is
-open, with the run that gave each figure.
+Release 1.0 was the layout of run g09 (commit f84a3dd). Counted layer by
+layer on its GDS, two nets in each partition exceeded the kit's antenna
+ratio of 200 (a tied SRAM input at 224.5 and a net of the east column at
+201.0), which sign-off's antenna check passed, since it leaves out the
+SRAM pins' own metal; release 1.1 mends both (section 5.3 of the
+specification and the GDS antenna stage). The README lists what is closed
+and what is open, with the run that gave each figure.
 
-The LEF views of release 1.0 carry no antenna figures. Later commits write
+The LEF views of release 1.0 carried no antenna figures. Release 1.1 writes
 them (section 10.5), and the top reads the partition view with them, so the
 top's antenna check in sign-off (``check_antennas``) counts the gate area
 and the diffusion behind every partition pin. It leaves out the
@@ -527,5 +528,5 @@ The chip must still check:
   on that layer, because a router that reads the figures as OpenROAD does
   leaves the partial metal out,
 * the antenna ratios counted layer by layer on the merged GDS, which alone
-  sees a net whole across the block's edge, including the two partition
-  nets above.
+  sees a net whole across the block's edge (release 1.1's own GDS of each
+  level passes this count).

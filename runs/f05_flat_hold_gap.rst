@@ -37,14 +37,14 @@ of the kit's view without them (``use_nominal_fast_view``).
 2. The gap, term by term
 ========================
 
-==========================================================  ===============
+===========================================================  ============
 Session on g18's files, same path                            hold slack
-==========================================================  ===============
+===========================================================  ============
 top with partition view, platform cell view (sign-off's)     +0.0472 ns
 top with partition view, kit cell view with ranges           +0.0169 ns
 flat (both netlists, partition SPEF on each copy), platform  +0.0383 ns
 flat, kit cell view with ranges (the flat check's setting)   -0.008 ns
-==========================================================  ===============
+===========================================================  ============
 
 The first line equals sign-off's ``hold.rpt`` (+0.0472 ns). The flat
 check's own script, ``scripts/flat_sta.tcl``, run with the platform's view
@@ -92,11 +92,10 @@ So g18's layouts keep positive hold with the kit's views, with 23 and
 * The top's 0.11 ns ECO hold margin (commit 6d0a9a0) stands: it covers
   the 46 ps of the ranges and the 9 ps of the view, which the top's
   repair session, reading the view without ranges, does not see.
-* Not done: the sign-off configurations still leave typical and fast to
-  the platform's views, and the flow's repairs still read the kit's fast
-  view without its ranges. Naming the kit's views in both configurations
-  (as in section 3) and repairing hold on the view with its ranges would
-  make sign-off, the flow and the flat check read one view; it changes
-  the sign-off configuration, so it needs a one-go ``make signoff`` of its
-  own, and was not made here.
+* After this probe, commit 1299734 named the kit's views at typical and
+  fast in both sign-off configurations, as in section 3, and run g19 was
+  signed off with them. The flow's repairs still read the kit's fast
+  view without its ranges; repairing hold on the view with its ranges
+  would make the flow, sign-off and the flat check read one view, and
+  was not done.
 * The typical corner was not compared.

@@ -10,31 +10,28 @@ on IHP SG13G2 at 117.5 MHz on the long-life (aged) grade, as four hardened
 
 ![moose_tdl final layout](doc/img/moose_tdl_final.png)
 
-The top at the frozen outline after its ECO stage (run g09, database
+The top at the frozen outline after its ECO stage (run g19, database
 `9_final`): the four partitions in a row along the south edge, the top's
 logic and its routing in the 300 um band above them, and the monitor
 keep-out at the north-east corner. The routed partition is pictured in the
-specification, section 6.2 (`doc/img/tdl_path_final.png`, also from g09).
-Pictures are written by `flow/image.tcl` and reduced with ImageMagick.
+specification, section 6.2 (`doc/img/tdl_path_final.png`, also from g19).
+Pictures are written by `flow/image.tcl` and reduced with ImageMagick
+(720 and 800 px, 256 colours).
 
-**Status: release 1.0 (commit f84a3dd, tag `v1.0`) is still the current
-release, and it is not signed off in full. Release 1.1 is not made yet.**
-Its latest attempt, run g18 (`make signoff SIGNOFF_THREADS=8` in one go
-from a clean clone of commit 8495eb2, empty build folder, empty HOME),
-gives SIGNOFF PASS at both levels with `--record` (28 and 29 checks), and
-the layer-by-layer antenna count flags no gate on either level's GDS; the
-scan shift, hand-off, abstract, four-state, trunk, flat setup and
-utilization checks pass. Two own checks fail: the flat clock skew at slow
-is 0.717 ns against 0.7 ns, and the flat hold slack is -0.008 ns on one
-path from a partition into the combiner (record g18, sections 4 and 5).
-The release bars were not run, since its own checks did not all pass.
-g18 ran on a replaced machine, and its partition databases are
-byte-identical to those of runs g16 and g17. Commit 6d0a9a0 mends the
-cause of both misses in the top's clock tree and ECO stages; probe b2,
-the top laid out with it on g18's partition through the ECO, reads flat
-skew 0.639 ns and flat hold +0.025 ns with the flat check's own script.
-No one-go run of that commit has been made yet, so neither miss is
-closed.
+**Status: release 1.1 is run g19: `make signoff SIGNOFF_THREADS=8` in one
+go from a clean clone of commit 7d00277 (empty build folder, empty HOME),
+which gives SIGNOFF PASS at both levels with `--record` (28 and 29 checks)
+and passes every own check of `make signoff`: the layer-by-layer antenna
+count on both levels' GDS, flat timing and flat clock over both levels,
+utilization, trunk reports without exception, scan shift, four-state, the
+hand-off views and the abstract check (record g19).** `signoff run signoff/LEVEL.toml --release -j 4` on g19's layouts, from
+the working checkout at commit 15d4467, which empties the pending list, gives
+SIGNOFF PASS with 30 checks at `tdl_path` and 31 at `moose_tdl` (lock and
+record among them).
+The tag `v1.1` marks the commit that records it; its flow, RTL,
+constraints and sign-off configurations are those of 7d00277. What is
+still open is listed under "Closed and open" below; the repeat of a whole
+one-go run at 7d00277 by a second clean clone is among it.
 
 Release 1.0 passes sign-off and its release bars at both levels (run g09:
 SIGNOFF PASS, 28 and 29 checks with `--record`, setup +0.153 and +0.312 ns,
@@ -55,26 +52,31 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures of run g18 (`make signoff` in one go at commit 8495eb2, both
-levels signed off with `--record` inside it; record g18). Release 1.0's
-figures are those of run g09 (record g09). Every run is listed in
-`runs/runs.csv`, and each record named in the last column is in `runs/`.
+figures of run g19 (`make signoff` in one go at commit 7d00277, both
+levels signed off with `--record` inside it; record g19), the layouts of
+release 1.1. Release 1.0's figures are those of run g09 (record g09).
+Every run is listed in `runs/runs.csv`, and each record named in the last
+column is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.140 ns; moose_tdl +0.322 ns (both pass) | g18 |
-| Hold at `fast_1p32V_m40C` (min RC) | 50 ps uncertainty | tdl_path +0.048 ns; moose_tdl +0.047 ns | g18 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g18 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g18 |
-| Partition utilization | 52% (50% to 54%) | 52.1% of the core less macros and halos (`scripts/utilization.py`) | g18 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g18 |
-| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | **fails at slow**: skew 0.717 ns at slow and 0.408 ns at fast over 7,296 sinks, insertion 4.703 ns (passes) | g18 |
-| Flat timing across the hierarchy | no negative slack | setup +0.140 ns in func, +4.614 ns in shift; **hold -0.008 ns fails** (one endpoint) | g18 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 755 trunk nets, no exception; moose_tdl: 128 trunk nets, no exception | g18 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels (sign-off) | g18 |
-| Static IR drop | 1.25% per level | both levels pass | g18 |
-| DRC, LVS, antennas (sign-off) | no violation | both levels clean | g18 |
-| Antennas, layer by layer on the GDS (own check) | ratio 200 | no gate flagged at either level (partition after one repair round, top without one) | g18 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.140 ns; moose_tdl +0.261 ns (both pass) | g19 |
+| Hold at `fast_1p32V_m40C` (min RC), kit's cell view with pin capacitance ranges | 50 ps uncertainty | tdl_path +0.025 ns; moose_tdl +0.080 ns | g19 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g19 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g19 |
+| Partition utilization | 52% (50% to 54%) | 52.1% of the core less macros and halos (`scripts/utilization.py`) | g19 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g19 |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.639 ns at slow and 0.416 ns at fast over 7,296 sinks, insertion 4.797 ns (pass) | g19 |
+| Flat timing across the hierarchy | no negative slack | setup +0.140 ns in func, +4.624 ns in shift; hold +0.025 ns (pass) | g19 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 755 trunk nets, no exception; moose_tdl: 130 trunk nets, no exception | g19 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels (sign-off) | g19 |
+| Static IR drop | 1.25% per level | both levels pass | g19 |
+| DRC, LVS, antennas (sign-off) | no violation | both levels clean | g19 |
+| Antennas, layer by layer on the GDS (own check) | ratio 200 | no gate flagged at either level (partition after one repair round, top without one) | g19 |
+| Release bars | nothing open | SIGNOFF PASS, 30 checks (tdl_path) and 31 (moose_tdl) | g19 |
+
+The worst setup and hold path of each level and of the flat check, what
+limits each and what would be tried next, are in record g19, section 4.
 
 ## Closed and open
 
@@ -238,50 +240,34 @@ Closed:
   clones at two paths gave one netlist per level, with the cells of g09,
   and the partition's stages up to global routing came out byte-identical
   in two clones.
+- Release 1.1 (run g19, commit 7d00277; record g19). g18's two flat
+  misses are closed: the flat clock skew at slow is 0.639 ns (g18
+  0.717 ns) and the flat hold +0.025 ns (g18 -0.008 ns). Commit 6d0a9a0
+  gives every partition pin its own buffer and centres the buffer that
+  drives each pair (routed pin spread 0.051 ns, g18 0.194 ns), and the
+  top's ECO repairs hold to 0.11 ns. Release 1.0's two GDS antenna nets
+  and its LEFs without antenna figures (records a03 and a04) are closed in
+  the same run: the antenna count flags no gate on either level's GDS, and
+  the abstract check compares 2,418 antenna figures of the partition LEF.
+- The 55 ps by which the flat check read the partition-to-combiner hold
+  path tighter than the top's sign-off in g18 is traced (probe f05): 46 ps
+  came from the fast standard-cell view (the flat check read the kit's
+  view, revision 0.1.4, whose pin capacitance ranges widen every hold
+  check; g18's sign-off read the installed flow's platform copy,
+  revision 0.1.3, whose ranges are nominal) and 9 ps from timing the
+  partition flat rather than through its Liberty view. Since commit
+  1299734 both sign-off configurations name the kit's views at typical
+  and fast, so sign-off and the flat check read one view.
 
 Open:
-- Release 1.1 is not made. Run g18 (commit 8495eb2) fails two own
-  checks. The flat clock skew at slow is 0.717 ns against 0.7 ns: earliest
-  sink `u_path3/u_bank1.u_macro/B_CLK` at 3.986 ns, latest
-  `u_path1/bank_capture[61]` at 4.703 ns. Timed flat, each partition's own
-  sinks spread 0.58 ns at slow (SRAM clock pins and gain registers
-  earliest, read-capture registers latest), and the routed top reached the
-  inner partitions' clock pins about 0.13 ns after the outer ones, because
-  the tree gave the inner pins one buffer stage more (record g18, sections
-  4 and 7; g16's account of a 0.405 ns pin gap was wrong). Commit 6d0a9a0
-  gives every partition pin its own buffer and centres the buffer that
-  drives each pair, and raises the top's ECO hold margin to 0.11 ns. Probe
-  b2 ran the top with it on g18's partition through the ECO: routed pin
-  spread 0.051 ns (g18 0.194 ns); the flat check's script on that
-  database reads skew 0.639 ns at slow and hold +0.025 ns. These are probe
-  figures: no one-go `make signoff` of 6d0a9a0 has run, and its antenna
-  stage, sign-off and own checks are not yet known.
-- The flat hold slack is -0.008 ns in g18 (+0.007 ns in g16, +0.026 ns in
-  g09) on `u_path2/u_gain.out_data[1]` into `u_combiner.east_pair[0][18]`,
-  about 55 ps less than the top's own sign-off (+0.047 ns). Traced in
-  probe f05 on g18's files: 46 ps come from the standard-cell view at
-  fast (the flat check reads the kit's view, revision 0.1.4, whose pin
-  capacitance ranges widen every hold check; sign-off reads the installed
-  flow's platform copy, revision 0.1.3, whose ranges are nominal), and
-  9 ps from timing the partition flat rather than through its Liberty
-  view. Commit 6d0a9a0 repairs the top's hold to 0.11 ns to cover both
-  (probe b2: flat hold +0.025 ns, 67 hold buffers at the top against 3 in
-  g18).
-- Sign-off timed the typical and fast corners with the platform's
-  standard-cell views up to run g18; the flow's repairs read the kit's fast
-  view without its ranges, as that sign-off timed it, and only the flat
-  check read the kit's view as it stands. Since commit 1299734 both
-  sign-off configurations name the kit's views at typical and fast (record
-  f05). On g18's layouts `signoff run --only timing` with them passes at
-  both levels with hold +0.025 ns (partition) and +0.017 ns (top), against
-  +0.048 and +0.047 ns with the platform's views (probe f05, not a
-  recorded run). The flow's repairs still read the fast view without its
-  ranges.
-- Release 1.0's two GDS antenna nets and its LEFs without antenna figures
-  are answered in later commits (records a03 and a04) and pass in runs g16
-  and g18 (antenna count clean at both levels; abstract check with the
-  antenna figures inside g18's one-go run), but neither run is a release,
-  since their flat checks fail.
+- A second clean one-go run of commit 7d00277 has not been made, so the
+  repeat of the release is shown by stage only: every partition database
+  of g19 equals g18's, and every top database through the ECO equals
+  probe b2's (record g19, section 6).
+- The flow's repairs read the kit's fast view without its pin capacitance
+  ranges (as g18's sign-off timed it), while sign-off now reads it with
+  them. The partition's 0.05 ns hold margin in the flow gives +0.025 ns
+  at sign-off, and the top's 0.11 ns gives +0.080 ns.
 - GRT-0183 is a fault of the installed OpenROAD (26Q2): its 3D maze route
   aborts when it finds no legal path for an edge. The flow's way into it,
   trunks across the banks, is closed (record k04), and no run or kept probe
@@ -298,8 +284,9 @@ Open:
   the traffic from channels 1 and 3 to the band, and the tree of clock
   gate 7 runs from channel 3 through it. Staggering the column bridges in
   six lanes kept the clock nets in overflow until iteration 30, so it was
-  not kept. g16 and g18 logged no GRT-0273 at either level and no
-  GRT-0183; g18's partition global route ran 15 extra iterations.
+  not kept. g16, g18 and g19 logged no GRT-0273 at either level and no
+  GRT-0183; the partition global route of g18 and g19 ran 15 extra
+  iterations.
 - Of the 72 tie cells of their own, the router joined 16 (probe a04d, the
   committed placement) to 20 (run a04b) to their pins only through Metal3;
   their gates then see at most 17.5 um2 of Metal2, a ratio of 87, which the
