@@ -509,7 +509,7 @@ North band                          470 um        core top at 1,515 less the col
 
 The measured density of each region at placement is recorded in run n01,
 measured with ``scripts/region_density.py``. The routed partition is shown
-below (run g09, the layout of release 1.0): the four banks in facing pairs
+below (run g19, the layout of release 1.1): the four banks in facing pairs
 on the west with their channels, the east column, and the band to the
 north.
 

@@ -325,10 +325,9 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 12 minutes in a clean clone with an empty HOME (commit 6d0a9a0,
-`.ci/run`, 719 s), with the machine otherwise idle but for probe b2's
-route; later commits change only records, documents and the pending
-list.
+took 12 minutes in a clean clone with an empty HOME (commit 7d2df6b,
+`.ci/run`, 745 s), with the machine otherwise idle; later commits change
+only records and documents.
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
