@@ -382,6 +382,15 @@ trunks:
 	done
 
 # ------------------------------------------------------------------------------
+# Checksums of every stage output of both levels, for comparing two runs of
+# one commit: python3 scripts/stage_sums.py compare FIRST SECOND
+# ------------------------------------------------------------------------------
+
+stage-sums:
+	$(PYTHON) scripts/stage_sums.py write build > build/stage_sums.txt
+	@echo "stage sums written to build/stage_sums.txt"
+
+# ------------------------------------------------------------------------------
 # Continuous integration: the partition through global placement
 # ------------------------------------------------------------------------------
 
@@ -410,11 +419,12 @@ SIGNOFF_JOBS ?= 4
 CI_OUT        = build/signoff/ci
 CI_THREADS   ?= 6
 
+.PHONY: test-stage-sums stage-sums
 .PHONY: test test-model test-grade test-four-state test-bench test-flow test-early test-floorplan test-scan test-pins
 .PHONY: test-bench-tdl_path test-bench-moose_tdl
 
 test:
-	$(MAKE) --no-print-directory test-model test-grade test-four-state test-level-env test-antenna-strict
+	$(MAKE) --no-print-directory test-model test-grade test-four-state test-level-env test-antenna-strict test-stage-sums
 	$(MAKE) --no-print-directory -j 3 test-bench-tdl_path test-bench-moose_tdl test-flow
 	$(MAKE) --no-print-directory -j 3 test-early test-floorplan test-scan test-pins
 
@@ -425,6 +435,11 @@ test-model:
 test-grade: $(GRADE_LIBS)
 	! $(PYTHON) $(GRADE_SCRIPT) --out build/grade_refused tests/cases/grade_malformed.lib
 	@echo "grade script refused the malformed view, as it must"
+
+# Two write times aside, equal stage outputs must compare as identical, and
+# a copy with one byte of geometry, one SPEF line or one file changed must not
+test-stage-sums:
+	$(PYTHON) tests/stage_sums_cases.py build/stage_sums_cases
 
 # No control output of the top may be unknown after either reset
 test-four-state:
