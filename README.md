@@ -319,7 +319,9 @@ which runs the model's tests, the grade script's refusal case, the
 four-state simulation, the check that a make of one level inherits none of
 the other level's settings (`make test-level-env`), the layer-by-layer
 antenna count on one-gate layouts that must fail and pass (`make
-test-antenna-strict`), `signoff run --only lock,design,bench,coverage,mutants`
+test-antenna-strict`), the stage checksum comparison on small build folders
+that must compare equal and on damaged copies that must not (`make
+test-stage-sums`), `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the flow through placement and scan stitching of `tdl_path`
 and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
@@ -362,6 +364,15 @@ count antenna ratios layer by layer on a level's GDS with a run-time copy
 of the kit's antenna deck (`scripts/antenna_strict.py`; record a02), as
 `make signoff` does.
 
+    make stage-sums
+    python3 scripts/stage_sums.py compare FIRST SECOND
+
+write the sha256 of every netlist, database, DEF, SPEF, GDS, LEF and
+Liberty file of both levels' stages and hand-off views to
+`build/stage_sums.txt`, and compare two such lists, so that two runs of one
+commit can be compared file by file. A SPEF's `*DATE` line and a GDS's
+write times are left out of the sums; nothing else is.
+
     make handoff LEVEL=tdl_path
     make handoff LEVEL=moose_tdl
     make abstract-check
@@ -388,7 +399,7 @@ machine), so `FLOW_HOME` must be set for any stage from detailed routing on.
 | `model/` | bit-exact Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD and Yosys stages from synthesis to GDS, settings by level, own checks (`checks.mk`) |
-| `scripts/` | grade set-up, floorplan and scan target check, scan shift and four-state simulation, trunk report, flat timing and clock, utilization, abstract check, antenna count |
+| `scripts/` | grade set-up, floorplan and scan target check, scan shift and four-state simulation, trunk report, flat timing and clock, utilization, abstract check, antenna count, stage checksums |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
