@@ -267,7 +267,12 @@ Open:
 - The flow's repairs read the kit's fast view without its pin capacitance
   ranges (as g18's sign-off timed it), while sign-off now reads it with
   them. The partition's 0.05 ns hold margin in the flow gives +0.025 ns
-  at sign-off, and the top's 0.11 ns gives +0.080 ns.
+  at sign-off, and the top's 0.11 ns gives +0.080 ns. Probe h01 repaired
+  the partition's hold on the ranged view from g19's routed database: 141
+  hold buffers instead of 54, and sign-off hold +0.035 ns (setup
+  +0.141 ns); the other 15 ps are lost between the repair's global-route
+  estimates and the detail-routed extraction. Not kept; the release's
+  flow is unchanged.
 - GRT-0183 is a fault of the installed OpenROAD (26Q2): its 3D maze route
   aborts when it finds no legal path for an edge. The flow's way into it,
   trunks across the banks, is closed (record k04), and no run or kept probe
