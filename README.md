@@ -312,7 +312,10 @@ Open:
   profile load. Neither argument has been checked against test mode.
 - The column bridge of the clock tree is made by the same database edits as
   the routed balance's delay buffer (`flow/clock_tree.tcl` and
-  `flow/routed_balance.tcl`); the two are not yet one procedure.
+  `flow/routed_balance.tcl`); the two are not yet one procedure. The
+  strengthening of tree drivers by load slew is written twice, in
+  `flow/cts.tcl` and `flow/cts_top.tcl`. Merging either changes the
+  flow files of release 1.1, so it waits for the next release run.
 
 ## Building and testing
 
