@@ -500,7 +500,9 @@ hold on the kit's fast cell view with its pin capacitance ranges), the
 flat timing and clock checks over both levels pass (setup +0.140 ns, hold
 +0.025 ns, clock skew 0.639 ns and insertion 4.797 ns at slow aged), the
 layer-by-layer antenna count flags no gate on either level's GDS, and the
-release bars pass at both levels.
+release bars pass at both levels. A second clean run of the same commit
+(run g20, record g20) gave the same figures and byte-identical netlists,
+databases, GDS and hand-off views at both levels.
 
 Release 1.0 was the layout of run g09 (commit f84a3dd). Counted layer by
 layer on its GDS, two nets in each partition exceeded the kit's antenna

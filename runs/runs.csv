@@ -101,3 +101,4 @@ b2,2026-12-22,6d0a9a0 (probe on g18's partition and 5_scan),moose_tdl,top from t
 f05,2026-12-22,8495eb2 (probe on g18 files; sta sessions and signoff --only timing on a scratch checkout),both,flat hold gap traced: 46 ps from the kit fast view pin capacitance ranges (sign-off reads the platform copy without them) and 9 ps flat against the partition view; with the kit views at typ and fast signoff timing passes on g18 layouts (hold +0.025 partition and +0.017 top),0.140,0.000,0.017,not run,not run,not measured
 g19,2026-12-22,7d00277,both,make signoff (one go; release 1.1): SIGNOFF PASS at both levels with --record and every own check (antenna count clean; flat skew 0.639 ns; flat hold +0.025 ns); release bars 30 and 31 checks pass; partition databases equal g18 and top databases through the ECO equal b2,0.140,0.000,0.025,0,0,1343286
 h01,2026-12-23,7d00277 with the partition ECO's hold session on the kit's fast view with ranges (not kept; from g19's 8_route),tdl_path,ECO and antenna stage again; signoff run without --record: every check but record passes; 141 hold buffers (g19 54); hold +0.0349 ns at sign-off (g19 +0.0255); rejected for release 1.1 (flow frozen),0.141,0.000,0.035,0,0,1343286
+g20,2026-12-23,7d00277,both,make signoff again in a second clean clone (repeat of g19): SIGNOFF PASS at both levels with --record and every own check; all 123 stage and hand-off files of both levels identical to g19 (scripts/stage_sums.py),0.140,0.000,0.025,0,0,1343286

@@ -29,9 +29,18 @@ the working checkout at commit 15d4467, which empties the pending list, gives
 SIGNOFF PASS with 30 checks at `tdl_path` and 31 at `moose_tdl` (lock and
 record among them).
 The tag `v1.1` marks the commit that records it; its flow, RTL,
-constraints and sign-off configurations are those of 7d00277. What is
-still open is listed under "Closed and open" below; the repeat of a whole
-one-go run at 7d00277 by a second clean clone is among it.
+constraints and sign-off configurations are those of 7d00277. Run g20,
+the same `make signoff` in a second clean clone of 7d00277, passed in the
+same way with the same figures, and every netlist, database, DEF, SPEF,
+GDS, LEF and Liberty file of both levels and of both hand-off folders
+came out byte-identical to g19's (123 files, write times aside; record
+g20). The design is therefore signed off at release 1.1: SIGNOFF PASS at
+both levels, every own check and the release bars pass, and the one-go
+run repeats. What is still open, none of it a sign-off miss, is listed under
+"Closed and open" below. Commits after the tag add the stage checksum
+script with its make targets and test, and records; none changes a flow
+stage, `make signoff`, the RTL, the constraints or the sign-off
+configurations.
 
 Release 1.0 passes sign-off and its release bars at both levels (run g09:
 SIGNOFF PASS, 28 and 29 checks with `--record`, setup +0.153 and +0.312 ns,
@@ -54,7 +63,8 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 The table below compares the specification's targets with the measured
 figures of run g19 (`make signoff` in one go at commit 7d00277, both
 levels signed off with `--record` inside it; record g19), the layouts of
-release 1.1. Release 1.0's figures are those of run g09 (record g09).
+release 1.1. Run g20 repeated that run in a second clean clone and gave
+the same figures and byte-identical files (record g20). Release 1.0's figures are those of run g09 (record g09).
 Every run is listed in `runs/runs.csv`, and each record named in the last
 column is in `runs/`.
 
@@ -259,11 +269,14 @@ Closed:
   1299734 both sign-off configurations name the kit's views at typical
   and fast, so sign-off and the flat check read one view.
 
+- Release 1.1 repeats: run g20, `make signoff` in a second clean clone
+  of commit 7d00277, gave SIGNOFF PASS at both levels with g19's figures,
+  passed every own check, and wrote all 123 netlists, databases, DEF,
+  SPEF, GDS, LEF and Liberty files of both levels and both hand-off
+  folders byte-identical to g19's (`scripts/stage_sums.py`, which leaves
+  a SPEF's date line and a GDS's write times out; record g20).
+
 Open:
-- A second clean one-go run of commit 7d00277 has not been made, so the
-  repeat of the release is shown by stage only: every partition database
-  of g19 equals g18's, and every top database through the ECO equals
-  probe b2's (record g19, section 6).
 - The flow's repairs read the kit's fast view without its pin capacitance
   ranges (as g18's sign-off timed it), while sign-off now reads it with
   them. The partition's 0.05 ns hold margin in the flow gives +0.025 ns
