@@ -348,8 +348,8 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 12 minutes in a clean clone with an empty HOME (commit 7d2df6b,
-`.ci/run`, 745 s), with the machine otherwise idle; later commits change
+took 15 minutes in a clean clone with an empty HOME (commit ca4f4d2,
+`.ci/run`, 918 s), with the machine otherwise idle; later commits change
 only records and documents.
 
 The flow stages run per level, each keeping its database under
