@@ -373,13 +373,15 @@ own-handoff:
 	$(LEVEL_MAKE) --no-print-directory LEVEL=tdl_path handoff abstract-check test-abstract-check
 	$(LEVEL_MAKE) --no-print-directory LEVEL=moose_tdl handoff
 
-# Trunk segments of the routed trees, with the global router's dropped rules
+# Trunk segments of every clock tree of each level (flow/checks.mk,
+# trunk-report), with the global router's dropped rules. Both levels are
+# reported even when the first fails.
 trunks:
+	status=0; \
 	for level in $(LEVELS); do \
-	  $(OPENROAD) -python -exit scripts/trunk_report.py build/flow/$$level/9_final.odb \
-	    --route-log build/flow/$$level/logs/7_global_route.log \
-	    | tee build/flow/$$level/reports/9_final_trunks.rpt || exit 1; \
-	done
+	  $(LEVEL_MAKE) --no-print-directory LEVEL=$$level trunk-report || status=1; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Checksums of every stage output of both levels, for comparing two runs of

@@ -282,6 +282,10 @@ File                         Content
 ``LEVEL_CORNER.spef``        parasitics of the level's own nets at one corner
 ``LEVEL.func.sdc``           constraints of the mode ``func``, as signed off
 ``LEVEL.shift.sdc``          constraints of the mode ``shift``, as signed off
+``LEVEL.pins``               pin order, from the level's pin table
+``LEVEL_trunks.rpt``         clock trunk report: every trunk net of every clock port's tree
+                             (``clk``, and ``pclk`` at the top) with its rule, routed layers
+                             and verdict; the target stops on any exception
 ``manifest.csv``             every file with its view, corner, mode, SHA-256 and the commit
                              it was built from (marked ``-dirty`` when the tree had changes)
 ===========================  ================================================================

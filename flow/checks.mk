@@ -10,6 +10,9 @@ CHECKS_OUT       ?= build/flow/checks
 CHECKS_TOP_RUN   ?= build/signoff/moose_tdl
 CHECKS_BLOCK_RUN ?= build/signoff/tdl_path
 CHECKS_BLOCK_ODB ?= build/flow/tdl_path/9_final.odb
+CHECKS_TOP_ODB   ?= build/flow/moose_tdl/9_final.odb
+# The top's clock ports, as its level file names them
+CHECKS_TOP_PORTS  = $(shell sed -n -E 's/^export[[:space:]]+CLOCK_PORTS[[:space:]]*=[[:space:]]*//p' flow/moose_tdl.mk)
 CHECKS_JOBS      ?= 2
 
 FLAT_DIR          = $(CHECKS_OUT)/flat
@@ -34,7 +37,19 @@ UTILIZATION_TARGET     = 52
 # resized after a change of area.
 UTILIZATION_TOLERANCE  = 2
 
-.PHONY: flat-timing flat-clock utilization test-checks
+.PHONY: flat-timing flat-clock utilization test-checks trunk-report
+
+# ------------------------------------------------------------------------------
+# Clock trunks of the level's routed database: every tree of CLOCK_PORTS
+# ------------------------------------------------------------------------------
+
+TRUNK_REPORT = $(OPENROAD) -python -exit scripts/trunk_report.py
+TRUNK_PORTS  = $(addprefix --port ,$(CLOCK_PORTS))
+
+trunk-report:
+	test -n "$(CLOCK_PORTS)" || { echo "trunk-report: the level names no clock port"; exit 1; }
+	$(TRUNK_REPORT) $(OUT)/9_final.odb $(TRUNK_PORTS) --route-log $(LOGS)/7_global_route.log \
+	  | tee $(REPORTS)/9_final_trunks.rpt
 
 # ------------------------------------------------------------------------------
 # Flat sessions: one per mode and corner
@@ -124,7 +139,7 @@ expect_failure = if $(2) > $(CHECKS_TESTS)/$(1).log 2>&1; then \
 # The inputs are checked here rather than named as prerequisites, so that
 # this target never starts a stage of the flow.
 test-checks:
-	for file in $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST) $(TEST_SPEFS) $(CHECKS_BLOCK_ODB); do \
+	for file in $(FLAT_TOP_NETLIST) $(FLAT_BLOCK_NETLIST) $(TEST_SPEFS) $(CHECKS_BLOCK_ODB) $(CHECKS_TOP_ODB); do \
 	  test -s $$file || { echo "test-checks: missing $$file"; exit 1; }; \
 	done
 	rm -rf $(CHECKS_TESTS)
@@ -164,7 +179,35 @@ test-checks:
 	@$(call expect_failure,utilization_no_database,\
 	  $(OPENROAD) -python -exit scripts/utilization.py $(CHECKS_TESTS)/absent.odb flow/tdl_path.mk \
 	    $(CHECKS_TESTS)/utilization_no_database.txt $(UTILIZATION_ARGS),no database)
-	@echo "every bad input to the flat and utilization checks failed"
+	test "$(CHECKS_TOP_PORTS)" = "clk pclk" || { echo "test-checks: the top's clock ports read as '$(CHECKS_TOP_PORTS)'"; exit 1; }
+	$(TRUNK_REPORT) $(CHECKS_TOP_ODB) $(addprefix --port ,$(CHECKS_TOP_PORTS)) > $(CHECKS_TESTS)/trunks_clean.log 2>&1 || true
+	grep -E '^port (clk|pclk): ' $(CHECKS_TESTS)/trunks_clean.log > $(CHECKS_TESTS)/trunks_clean.counts \
+	  || { tail -n 5 $(CHECKS_TESTS)/trunks_clean.log; echo "test-checks: the trunk check gave no count on the routed top"; exit 1; }
+	grep -q -E '^port pclk: [1-9][0-9]* trunk nets, 0 with exceptions' $(CHECKS_TESTS)/trunks_clean.counts \
+	  || { cat $(CHECKS_TESTS)/trunks_clean.counts; echo "test-checks: the routed top's pclk tree must be clean to be damaged"; exit 1; }
+	for damage in metal3 width; do \
+	  $(OPENROAD) -python -exit tests/trunks/damage_trunk.py $(CHECKS_TOP_ODB) $(CHECKS_TESTS)/pclk_$$damage.odb \
+	    --port pclk --damage $$damage | tee $(CHECKS_TESTS)/pclk_$$damage.damage; \
+	  grep -q '^damaged ' $(CHECKS_TESTS)/pclk_$$damage.damage; \
+	done
+	@$(call expect_failure,pclk_trunk_metal3,\
+	  $(TRUNK_REPORT) $(CHECKS_TESTS)/pclk_metal3.odb $(addprefix --port ,$(CHECKS_TOP_PORTS)),um on Metal3 away from its pins)
+	@$(call expect_failure,pclk_trunk_width,\
+	  $(TRUNK_REPORT) $(CHECKS_TESTS)/pclk_width.odb $(addprefix --port ,$(CHECKS_TOP_PORTS)),Metal[45] wire 0.[0-9]+ um wide)
+	clean_clk=$$(grep '^port clk: ' $(CHECKS_TESTS)/trunks_clean.counts); \
+	clean_pclk=$$(grep '^port pclk: ' $(CHECKS_TESTS)/trunks_clean.counts); \
+	for damage in metal3 width; do \
+	  grep -q -x -F "$$clean_clk" $(CHECKS_TESTS)/pclk_trunk_$$damage.log \
+	    || { echo "pclk_trunk_$$damage: the clk tree's count changed"; exit 1; }; \
+	  grep -q -x -F "$${clean_pclk%, 0 with exceptions}, 1 with exceptions" $(CHECKS_TESTS)/pclk_trunk_$$damage.log \
+	    || { echo "pclk_trunk_$$damage: the exception is not in the pclk tree"; exit 1; }; \
+	  net=$$(sed -n -E 's/^damaged (\S+) below pclk:.*/\1/p' $(CHECKS_TESTS)/pclk_$$damage.damage); \
+	  case $$damage in metal3) verdict='um on Metal3 away from its pins' ;; width) verdict='Metal[45] wire 0\.[0-9]+ um wide' ;; esac; \
+	  grep -E "^ *[0-9]+  $$net .*$$verdict" $(CHECKS_TESTS)/pclk_trunk_$$damage.log \
+	    || { echo "pclk_trunk_$$damage: the damaged net $$net is not flagged"; exit 1; }; \
+	done
+	rm -f $(CHECKS_TESTS)/pclk_*.odb
+	@echo "every bad input to the flat, utilization and trunk checks failed"
 
 # ------------------------------------------------------------------------------
 # Antenna ratios counted layer by layer on the GDS

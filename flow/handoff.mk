@@ -54,6 +54,13 @@ handoff:
 	$(OPENROAD) -python -exit scripts/pin_table.py $(OUT)/9_final.odb --check $(PIN_TABLE) \
 	  --copy $(HANDOFF_DIR)/$(DESIGN_NAME).pins
 
+# The clock trunk report: every trunk of every tree of CLOCK_PORTS with its
+# rule and routed layers (flow/checks.mk, trunk-report, is the same check)
+	$(TRUNK_REPORT) $(OUT)/9_final.odb $(TRUNK_PORTS) --route-log $(LOGS)/7_global_route.log \
+	  > $(HANDOFF_DIR)/$(DESIGN_NAME)_trunks.rpt \
+	  || { tail -n 5 $(HANDOFF_DIR)/$(DESIGN_NAME)_trunks.rpt; echo "handoff: a clock trunk breaks the trunk rule"; exit 1; }
+	grep -E '^port |trunk nets' $(HANDOFF_DIR)/$(DESIGN_NAME)_trunks.rpt
+
 # The netlist written from the database must be the flow's own, or the
 # database and the netlist come from different runs.
 	cmp -s $(HANDOFF_DIR)/$(DESIGN_NAME).v $(OUT)/9_final.v \
@@ -70,6 +77,7 @@ handoff:
 	  row $(DESIGN_NAME).v "netlist" - -; \
 	  row $(DESIGN_NAME)_pg.v "netlist with supply pins" - -; \
 	  row $(DESIGN_NAME).pins "pin order" - -; \
+	  row $(DESIGN_NAME)_trunks.rpt "clock trunk report" - -; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    case $$corner in slow*) rc="max RC" ;; fast*) rc="min RC" ;; *) rc="typical RC" ;; esac; \
 	    row $(DESIGN_NAME)_$$corner.lib "timing model" $$corner func; \

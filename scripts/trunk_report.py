@@ -2,7 +2,15 @@
 # trunk_report.py : clock trunk layers, widths and spacing
 # ==============================================================================
 #
-# openroad -python -exit scripts/trunk_report.py DATABASE [--rule-only]
+# openroad -python -exit scripts/trunk_report.py DATABASE --port PORT [--port PORT ...]
+#                        [--route-log LOG ...] [--rule-only]
+#
+# Walks the clock tree of each named port through buffers and clock gates and
+# checks every trunk net, a net whose loads are all tree buffers or the clock
+# pins of hardened partitions (--blocks), for the
+# trunk rule (Metal4 and Metal5 at double width and spacing) and, unless
+# --rule-only, for its routed shapes. Exits 1 when any trunk of any port has
+# an exception.
 
 import argparse
 import os
@@ -13,10 +21,13 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
-parser.add_argument("--port", default="clk")
+parser.add_argument("--port", action="append", default=[],
+                    help="clock port whose tree is checked; give every clock port of the level")
 parser.add_argument("--layers", default="Metal4,Metal5")
 parser.add_argument("--buffers", default=r"sg13g2_(buf|inv)_\d+")
 parser.add_argument("--gates", default=r"sg13g2_s?lgcp_\d+")
+parser.add_argument("--blocks", default=r"tdl_path",
+                    help="hardened blocks whose clock pin ends a trunk of this level")
 parser.add_argument("--access", type=float, default=3.0,
                     help="reach of a pin's via stack on other layers (um)")
 parser.add_argument("--rule-only", action="store_true",
@@ -41,6 +52,7 @@ tech = db.getTech()
 dbu = block.getDbUnitsPerMicron()
 buffer_pattern = re.compile(arguments.buffers)
 gate_pattern = re.compile(arguments.gates)
+block_pattern = re.compile(arguments.blocks)
 trunk_layers = arguments.layers.split(",")
 
 
@@ -60,6 +72,10 @@ def is_gate(inst):
     return gate_pattern.fullmatch(inst.getMaster().getName()) is not None
 
 
+def is_block(inst):
+    return block_pattern.fullmatch(inst.getMaster().getName()) is not None
+
+
 def loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
 
@@ -71,40 +87,56 @@ def output_net(inst):
     return None
 
 
-port = block.findBTerm(arguments.port)
-if port is None or port.getNet() is None:
-    stop(f"no clock port {arguments.port} in {arguments.database}")
+def tree_trunks(name):
+    """Trunk nets below one clock port, as (level, net), root first."""
+    port = block.findBTerm(name)
+    if port is None or port.getNet() is None:
+        stop(f"no clock port {name} in {arguments.database}")
+    # Levels from the port, through buffers and clock gates
+    levels = {}
+    front = [port.getNet()]
+    level = 0
+    while front:
+        following = []
+        for net in front:
+            if net.getName() in levels:
+                continue
+            levels[net.getName()] = level
+            for iterm in loads(net):
+                inst = iterm.getInst()
+                if is_buffer(inst) or (is_gate(inst) and iterm.getMTerm().getName() == "CLK"):
+                    after = output_net(inst)
+                    if after is not None:
+                        following.append(after)
+        front = following
+        level += 1
+    # A trunk drives tree buffers only, so it ends at the last buffer level
+    # above the leaf clusters. At the top a trunk also runs down to each
+    # partition's clock pin, above the partition's own leaf clusters.
+    found = []
+    for net_name, level in levels.items():
+        net = block.findNet(net_name)
+        net_loads = loads(net)
+        if net_loads and all(is_buffer(iterm.getInst()) or is_block(iterm.getInst())
+                             for iterm in net_loads):
+            found.append((level, net))
+    found.sort(key=lambda item: (item[0], item[1].getName()))
+    if not found:
+        stop(f"no clock trunk below {name}: is the tree built?")
+    return found
 
-# Levels from the port, through buffers and clock gates
-levels = {}
-front = [port.getNet()]
-level = 0
-while front:
-    following = []
-    for net in front:
-        if net.getName() in levels:
-            continue
-        levels[net.getName()] = level
-        for iterm in loads(net):
-            inst = iterm.getInst()
-            if is_buffer(inst) or (is_gate(inst) and iterm.getMTerm().getName() == "CLK"):
-                after = output_net(inst)
-                if after is not None:
-                    following.append(after)
-    front = following
-    level += 1
 
-# A trunk drives tree buffers only, so it ends at the last buffer level
-# above the leaf clusters.
-trunks = []
-for name, level in levels.items():
-    net = block.findNet(name)
-    net_loads = loads(net)
-    if net_loads and all(is_buffer(iterm.getInst()) for iterm in net_loads):
-        trunks.append((level, net))
-trunks.sort(key=lambda item: (item[0], item[1].getName()))
-if not trunks:
-    stop(f"no clock trunk below {arguments.port}: is the tree built?")
+if not arguments.port:
+    stop("no clock port given: name every clock port of the level with --port")
+if len(set(arguments.port)) != len(arguments.port):
+    stop(f"a clock port is named twice: {' '.join(arguments.port)}")
+trees = [(name, tree_trunks(name)) for name in arguments.port]
+owner = {}
+for name, trunks in trees:
+    for _, net in trunks:
+        if net.getName() in owner:
+            stop(f"trunk {net.getName()} lies below both {owner[net.getName()]} and {name}")
+        owner[net.getName()] = name
 
 # ------------------------------------------------------------------------------
 # Rule
@@ -220,17 +252,11 @@ def wire_shapes(net):
 
 wire_reach = int(arguments.access * dbu)
 guide_reach = gcell_size()
-exceptions = []
 routed_by = set()
-print(f"Clock trunks of {block.getName()} below port {arguments.port}, "
-      f"minimum width and spacing: " +
-      ", ".join(f"{name} {um(width):.2f}/{um(spacing):.2f} um" for name, (width, spacing) in minimum.items()))
-print()
-print(f"{'Level':>5}  {'Net':<44} {'Loads':>5}  {'Rule':<12} "
-      + "  ".join(f"{name + ' w/s':>12}" for name in trunk_layers)
-      + f"  {'Routed on':<34} Verdict")
 
-for level, net in trunks:
+
+def judge(level, net):
+    """Prints the net's row and returns its list of problems."""
     problems = []
     rule_name, figures = rule_figures(net)
     if rule_name is None:
@@ -295,15 +321,33 @@ for level, net in trunks:
         verdict = "; ".join(sorted(set(problems)))
     print(f"{level:>5}  {net.getName():<44} {len(loads(net)):>5}  {rule_name or '-':<12} "
           + "  ".join(columns) + f"  {routed:<34} {verdict}")
-    if problems:
-        exceptions.append(net.getName())
+    return problems
+
+
+print(f"Clock trunks of {block.getName()} below ports {', '.join(arguments.port)}, "
+      f"minimum width and spacing: " +
+      ", ".join(f"{name} {um(width):.2f}/{um(spacing):.2f} um" for name, (width, spacing) in minimum.items()))
+
+counts = []
+for port_name, trunks in trees:
+    print()
+    print(f"Port {port_name}")
+    print(f"{'Level':>5}  {'Net':<44} {'Loads':>5}  {'Rule':<12} "
+          + "  ".join(f"{name + ' w/s':>12}" for name in trunk_layers)
+          + f"  {'Routed on':<34} Verdict")
+    failed = sum(1 for level, net in trunks if judge(level, net))
+    counts.append((port_name, len(trunks), failed))
 
 print()
 checked = "rule only, routing not checked" if arguments.rule_only else \
     f"rule and routing from {' and '.join(sorted(routed_by)) or 'nothing'}"
-print(f"{len(trunks)} trunk nets, {len(exceptions)} with exceptions ({checked})")
+for port_name, total, failed in counts:
+    print(f"port {port_name}: {total} trunk nets, {failed} with exceptions")
+all_trunks = sum(total for _, total, _ in counts)
+all_failed = sum(failed for _, _, failed in counts)
+print(f"{all_trunks} trunk nets, {all_failed} with exceptions, ports {' '.join(arguments.port)} ({checked})")
 
 # Leave without the interpreter's clean-up, which prints a SWIG warning for
 # every guide box read
 sys.stdout.flush()
-os._exit(1 if exceptions else 0)
+os._exit(1 if all_failed else 0)
