@@ -207,9 +207,9 @@ The findings, their fixes and the runs that cover them are listed below.
      - None needed. The request falls with ``presetn`` and the core stops
        waiting by the fourth ``clk`` edge (34 ns), while the first write after
        the reset completes at least five ``pclk`` periods (100 ns) after
-       ``presetn`` asserts. This holds for any ``pclk`` period above 0.8 of the
-       ``clk`` period, as now stated in the interface specification (section
-       6.2).
+       ``presetn`` asserts. This holds for the ``pclk`` periods of 2 to 3.5
+       ``clk`` periods that the Moose-TDL Interface Specification allows
+       (section 6.2).
      - bench run ``commit_cases``, part ``apb_reset_commit``
      - already handled
    * - R16

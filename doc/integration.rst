@@ -73,8 +73,9 @@ clock nets (specification, section 2).
 
 The block has two clocks, which are asynchronous to each other (specification,
 section 7.1). Every crossing between them is synchronized inside the block,
-so the chip needs no phase relation and no constraint between them. The
-periods in each mode are given below.
+so the chip needs no phase relation and no timing constraint between them;
+only the ratio of their periods is bounded (below). The periods in each mode
+are given below.
 
 ========  =====================  =================  ===============================
 Port      Mode ``func``          Mode ``shift``     Use
@@ -82,6 +83,11 @@ Port      Mode ``func``          Mode ``shift``     Use
 ``clk``   8.51 ns (117.5 MHz)    40 ns (25 MHz)     core clock, sample stream, tick
 ``pclk``  20 ns (50 MHz)         40 ns (25 MHz)     APB register file
 ========  =====================  =================  ===============================
+
+In the mode ``func`` the ``pclk`` period must lie between 2 and 3.5 ``clk``
+periods (17.0 ns to 29.8 ns with the 8.51 ns ``clk``): the commit handshake
+and both reset sequences rely on it (Moose-TDL Interface Specification,
+section 6.2). The mode ``shift`` moves scan data only.
 
 The uncertainty is 0.25 ns for setup and 0.05 ns for hold, with a 5% derate
 on cells and nets on top of it.

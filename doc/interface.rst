@@ -28,7 +28,7 @@ Port              Dir    Width  Domain    Description
 ================  =====  =====  ========  ==========================================================
 ``clk``           in     1      clock     core clock, 8.51 ns
 ``rst_n``         in     1      async     core reset, active low
-``pclk``          in     1      clock     APB clock, 20 ns, asynchronous to ``clk``
+``pclk``          in     1      clock     APB clock, 20 ns, asynchronous to ``clk``, 2 to 3.5 ``clk`` periods (section 6.2)
 ``presetn``       in     1      async     APB reset, active low
 ``in_valid``      in     1      clk       a vector is present on ``in_data``
 ``in_data``       in     96     clk       four complex samples, lane format below
@@ -87,8 +87,8 @@ and rises by 1 at every rising ``clk`` edge at which ``tick`` is 1 and the core
 is out of reset. The tick captured at an edge has the number
 ``tick_count + 1``. The count wraps from 65,535 to 0. It is read in the
 ``TICK_COUNT`` register through a Gray-coded synchronizer, so a read returns a
-value that the count held a few cycles earlier, and successive reads never
-step backwards (modulo 65,536).
+value that the count held shortly before (section 5.3), and successive reads
+never step backwards (modulo 65,536).
 
 4.2 Commit
 ----------
@@ -127,7 +127,10 @@ acknowledge at the apply, the request falls when the synchronized acknowledge
 is seen, and the acknowledge falls when the synchronized request is seen low.
 ``BUSY`` is 1 from the write until the synchronized acknowledge has fallen.
 While ``BUSY`` is 1 the pending set and the target are held stable, because
-writes to them are refused (section 5.4).
+writes to them are refused (section 5.4). ``BUSY`` reads 0 no later than eight
+``pclk`` cycles and four ``clk`` cycles after the apply, and, for a commit
+withdrawn by a core reset, no later than eleven ``pclk`` cycles after
+``rst_n`` asserts or eight after the ``COMMIT`` write, whichever is later.
 
 A ``COMMIT`` write is seen by the core after its synchronizer. Counting rising
 ``clk`` edges after the ``pclk`` edge that ends the write, a tick captured at
@@ -149,7 +152,8 @@ had to wait returns the values of its last waited cycle. A write takes effect
 at the end of the access phase (``psel``, ``penable``, ``pwrite`` and
 ``pready`` high) unless ``pslverr`` is 1. ``pready`` is 0 while the APB side is
 in reset and rises at the fifth rising ``pclk`` edge after ``presetn`` rises.
-A transfer that starts before then waits for ``pready``.
+A transfer that starts before then, or is under way when ``presetn`` asserts,
+waits for ``pready``.
 
 5.2 Register map
 ----------------
@@ -186,7 +190,8 @@ Register        Bits    Field             Reset          Meaning
 ``ID``          31:0    ID                0x4D54444C     constant
 ``STATUS``      0       CORE_READY        0              the core is out of reset and accepts a commit
                                                          (synchronized from ``clk``)
-``STATUS``      1       BUSY              0 (presetn)    a commit is in progress
+``STATUS``      1       BUSY              0 (presetn)    a commit is in progress (after an APB reset,
+                                                         see section 6.2)
 ``STATUS``      2       LATE              0 (rst_n)      the last apply came at a tick after ``TARGET``
                                                          (synchronized from ``clk``)
 ``COMMIT``      15:0    TARGET            none           target tick number
@@ -205,6 +210,10 @@ Register        Bits    Field             Reset          Meaning
 ``CONTROL_p``   1       INJECT            none           invert the written parity
 ``CONTROL_p``   7:4     RAMP              none           ramp over 2^RAMP valid vectors
 ==============  ======  ================  =============  ============================================
+
+A read of ``CORE_READY``, ``LATE``, ``TICK_COUNT`` or ``PARITY`` returns a
+value that the field held in the three ``pclk`` cycles and one ``clk`` cycle
+before the end of the setup phase.
 
 The ``PARITY`` flags live in the ``clk`` domain. They are set by the parity
 errors of the paths, cleared by a core reset and by the apply of a commit with
@@ -281,8 +290,10 @@ When ``rst_n`` has been low for at least four ``pclk`` cycles, ``CORE_READY``
 reads 1 again no later than three ``pclk`` cycles after the seventh rising
 ``clk`` edge after ``rst_n`` rises. After a shorter pulse the withdrawal
 report may arrive later, and ``CORE_READY`` reads 1 no later than eleven
-``pclk`` cycles after ``rst_n`` asserts. The pending set survives the reset,
-so software can commit it again.
+``pclk`` cycles after ``rst_n`` asserts. When ``presetn`` is low during the
+core reset too, ``CORE_READY`` reads 1 no later than the later of these
+bounds and the fifth rising ``pclk`` edge after ``presetn`` rises. The
+pending set survives the reset, so software can commit it again.
 
 6.2 APB reset alone
 -------------------
@@ -295,7 +306,10 @@ be reading them. ``pready`` is 0 until the fifth rising ``pclk`` edge after ``pr
 rises. The synchronizers have refilled by then, so the first transfer after
 the reset already sees the core's ``CORE_READY``, ``LATE``, ``TICK_COUNT``
 and ``PARITY``. A transfer started in the first cycle after ``presetn`` rises
-waits for ``pready`` and then completes normally.
+waits for ``pready`` and then completes normally. If a commit cancelled by
+the reset applies (below), its acknowledge can make ``BUSY`` read 1 in the
+first transfer after ``pready`` rises, and a ``COMMIT`` or pending-set write
+in that transfer is then refused, which keeps the handshake whole.
 
 A commit whose request is up when ``presetn`` asserts is cancelled in the
 core. The request falls with ``presetn``, and the core stops waiting for its
@@ -303,10 +317,20 @@ target no later than the fourth rising ``clk`` edge after ``presetn``
 asserts, so only a tick at one of those four edges can still apply it. The
 apply then copies a complete and stable pending set, because the first write
 after the reset completes at the sixth rising ``pclk`` edge after ``presetn``
-rises at the earliest, at least five ``pclk`` periods after it asserted. This
-relies on five ``pclk`` periods being longer than four ``clk`` periods (100 ns
-against 34 ns), which holds for every ``pclk`` period above 0.8 of the ``clk``
-period, that is above 6.8 ns.
+rises at the earliest, at least five ``pclk`` periods after it asserted.
+
+The commit handshake and both reset sequences rely on a ``pclk`` period of 2
+to 3.5 ``clk`` periods (17.0 ns to 29.8 ns with the 8.51 ns ``clk``; the
+rated 20 ns lies inside). With a shorter ``pclk`` period the acknowledge of a
+cancelled commit that applies can still be high when the APB side leaves
+reset, and the first ``COMMIT`` write after the reset is then lost: it
+completes without ``pslverr`` but raises no request. With a longer one the
+core can leave a second short core reset before the APB side has seen
+``CORE_READY`` fall, and a ``COMMIT`` write accepted in that time is applied
+although section 6.1 withdraws it.
+
+Either clock may be stopped while its own reset is held low. The other
+domain keeps working, and ``COMMIT`` is refused.
 
 6.3 Test mode
 -------------
@@ -314,7 +338,7 @@ period, that is above 6.8 ns.
 With ``test_mode`` at 1 the reset pins of the core, of the APB side and of each
 partition follow the ``rst_n`` and ``presetn`` ports directly, so a value
 shifted through the reset registers never resets a chain. Every clock gate is
-open, so every pending register and ``TARGET`` load ``pwdata`` at every
+open, so every pending register, ``TARGET`` and ``CLEAR_PARITY`` load ``pwdata`` at every
 ``pclk`` edge, whatever ``BUSY`` reads, and a commit applies the pending set
 as the last ``pclk`` edge before its load left it.
 
@@ -387,7 +411,9 @@ clocks, the order is free, and a testbench must accept each stated outcome.
        count valid vectors only. A gap of any length changes no output value.
    * - Parity error against a clearing apply
      - A flag set on the edge of the apply is kept. Errors of vectors still in
-       the pipeline at the apply set their flags afterwards.
+       the pipeline at the apply set their flags afterwards. A vector's parity
+       error sets its flag at edge 7 of the count of the Moose-TDL
+       Specification, section 3.2.
    * - Parity inject
      - Every word written while ``INJECT`` is in effect fails its check when it
        is read, on both components, even after ``INJECT`` is cleared. Both
@@ -463,6 +489,8 @@ The ``cfg_`` ports other than ``cfg_apply`` carry the active set. They hold
 their value except in the cycle of ``cfg_apply``, in which they already carry
 the new set. When ``cfg_apply`` comes with ``in_valid`` at 0, the partition
 holds it until the next valid vector, which becomes the apply vector.
+``cfg_apply`` must come at least eight cycles after the previous
+``cfg_apply``.
 
 A vector presented on ``in_valid`` and ``in_data`` before rising edge E
 appears on ``out_valid`` and ``out_data`` after edge E + 9. A parity failure

@@ -241,7 +241,8 @@ behind, which gives q <= 509 and d <= 4 x 509 + 3 = 2,039.
 ------------------------
 
 The filter sees the window extended by the previous one, z_m[i] = w_m[i] for
-i = 0 to 3, z_m[-1] = w_p[3] and z_m[-2] = w_p[2]. Here p is the previous
+i = 0 to 3, z_m[-1] = w_p[3] and z_m[-2] = w_p[2], with a component that
+failed its parity at zero. Here p is the previous
 valid vector that was read while the path was enabled, and the history is
 zero after reset. The history is kept as read, so it is exact also across a
 change of integer delay. On the first vector after such a change, the older
