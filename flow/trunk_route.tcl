@@ -328,6 +328,285 @@ proc open_trunk_nets { } {
   return $open
 }
 
+# ------------------------------------------------------------------------------
+# Landing on a partition's clock pin
+# ------------------------------------------------------------------------------
+#
+# The detailed router narrows a wire of a non-default rule to the layer's
+# minimum width near the pins it connects (its auto-taper, which the
+# installed OpenROAD does not let a script turn off). Every other trunk pin
+# is a cell pin on Metal1, so the narrow pieces are the via stack at the
+# pin. A partition's clock pin lies on Metal4, so at the top the trunk that
+# feeds it reached the pin with a few um of Metal4 at 0.20 um: a jog from
+# the pin's access point to the next track and a piece up to where the
+# rule's width begins (run p1). The landing below replaces those narrow
+# paths, which lead the wire, with the rule's width straight from the access
+# point along the pin layer's direction, then across to the first point of
+# the rule. The partition's abstract keeps its Metal4 obstruction 0.8 um
+# from the pin's sides and below the pin, so the rule's spacing holds; the
+# landing checks that and the spacing to the other trunks' shapes, and
+# leaves the wire as routed, with a warning, where either fails or the wire
+# has another form. The trunk report then names the net.
+
+# A wire as a list of paths: layer, wire type, rule (or NULL) and items, each
+# item a point {P x y ext}, a via {V via}, a tech via {T via} or a patch
+# {R dx1 dy1 dx2 dy2}. Returns {} for a wire with junctions, shorts, virtual
+# wires or terminal items, which the landing does not rewrite.
+proc wire_paths { wire } {
+  # Patch deltas are read from the raw stream: the decoder's accessor takes
+  # output arguments that Tcl cannot pass. Raw opcode 14 is a patch, and
+  # its four deltas are the entry's data and the next three.
+  set patches {}
+  for { set index 0 } { $index < [$wire length] } { incr index } {
+    if { ([$wire getOpcode $index] & 0x1f) == 14 } {
+      lappend patches [list [$wire getData $index] [$wire getData [expr { $index + 1 }]] \
+        [$wire getData [expr { $index + 2 }]] [$wire getData [expr { $index + 3 }]]]
+    }
+  }
+  set paths {}
+  set path {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { $op == $odb::dbWireDecoder_PATH } {
+      if { $path != {} } {
+        lappend paths $path
+      }
+      set path [list [$decoder getLayer] [$decoder getWireType] NULL {}]
+    } elseif { $op == $odb::dbWireDecoder_RULE } {
+      lset path 2 [$decoder getRule]
+    } elseif { $op == $odb::dbWireDecoder_POINT } {
+      lassign [$decoder getPoint] x y
+      lset path 3 end+1 [list P $x $y {}]
+    } elseif { $op == $odb::dbWireDecoder_POINT_EXT } {
+      lassign [$decoder getPoint_ext] x y ext
+      lset path 3 end+1 [list P $x $y $ext]
+    } elseif { $op == $odb::dbWireDecoder_VIA } {
+      lset path 3 end+1 [list V [$decoder getVia]]
+    } elseif { $op == $odb::dbWireDecoder_TECH_VIA } {
+      lset path 3 end+1 [list T [$decoder getTechVia]]
+    } elseif { $op == $odb::dbWireDecoder_RECT } {
+      if { [llength $patches] == 0 } {
+        return {}
+      }
+      lset path 3 end+1 [concat R [lindex $patches 0]]
+      set patches [lrange $patches 1 end]
+    } else {
+      return {}
+    }
+  }
+  if { $path != {} } {
+    lappend paths $path
+  }
+  if { [llength $patches] > 0 } {
+    return {}
+  }
+  return $paths
+}
+
+proc encode_paths { wire paths } {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path $paths {
+    lassign $path layer type rule items
+    if { $rule == "NULL" } {
+      $encoder newPath $layer $type
+    } else {
+      $encoder newPath $layer $type $rule
+    }
+    foreach item $items {
+      switch [lindex $item 0] {
+        P {
+          lassign $item - x y ext
+          if { $ext == {} } {
+            $encoder addPoint $x $y
+          } else {
+            $encoder addPoint $x $y $ext
+          }
+        }
+        V { $encoder addVia [lindex $item 1] }
+        T { $encoder addTechVia [lindex $item 1] }
+        R { $encoder addRect {*}[lrange $item 1 4] }
+      }
+    }
+  }
+  $encoder end
+}
+
+# Shortest distance between two boxes {x0 y0 x1 y1}, 0 when they touch
+proc box_gap { a b } {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr { max(0, max($bx0 - $ax1, $ax0 - $bx1)) }]
+  set dy [expr { max(0, max($by0 - $ay1, $ay0 - $by1)) }]
+  return [expr { sqrt($dx * $dx + $dy * $dy) }]
+}
+
+# Rewrites the narrow lead of each trunk that feeds a partition's clock pin.
+# Returns the number of trunks landed.
+proc land_partition_pins { } {
+  if { ![info exists ::env(BLOCK_MASTER)] || $::env(BLOCK_MASTER) == "" } {
+    return 0
+  }
+  set block  [ord::get_db_block]
+  set trunks [trunk_route_nets]
+  set landed 0
+  foreach net $trunks {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] getName] == $::env(BLOCK_MASTER) } {
+        lappend pins $iterm
+      }
+    }
+    if { [llength $pins] == 0 } {
+      continue
+    }
+    set name [$net getName]
+    set wire [$net getWire]
+    set paths [expr { $wire == "NULL" ? {} : [wire_paths $wire] }]
+    if { [llength $pins] != 1 || [llength $paths] == 0 } {
+      puts "WARNING: landing of $name left as routed: [llength $pins] partition pins, a wire the landing does not read"
+      continue
+    }
+    set pin [lindex $pins 0]
+    set pin_box [$pin getBBox]
+    set pin_layer {}
+    foreach mpin [[$pin getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set pin_layer [$geometry getTechLayer]
+      }
+    }
+    set rule [$net getNonDefaultRule]
+    set layer_rule [$rule getLayerRule $pin_layer]
+    if { $layer_rule == "NULL" } {
+      puts "WARNING: landing of $name left as routed: the rule has no [$pin_layer getName] entry"
+      continue
+    }
+    set width   [$layer_rule getWidth]
+    set spacing [$layer_rule getSpacing]
+    set half    [expr { $width / 2 }]
+
+    # The narrow lead: the paths before the first one of the rule
+    set lead 0
+    while { $lead < [llength $paths] && [lindex $paths $lead 2] == "NULL" } {
+      incr lead
+    }
+    if { $lead == 0 } {
+      continue
+    }
+    set access [lindex $paths 0 3 0]
+    set start  [lindex $paths $lead 3 0]
+    set fits [expr { $lead < [llength $paths] && [lindex $access 0] == "P" && [lindex $start 0] == "P"
+                     && [lindex $paths $lead 0] == $pin_layer }]
+    foreach path [lrange $paths 0 [expr { $lead - 1 }]] {
+      if { [lindex $path 0] != $pin_layer } {
+        set fits 0
+      }
+      foreach item [lindex $path 3] {
+        if { [lindex $item 0] != "P" } {
+          set fits 0
+        }
+      }
+    }
+    if { !$fits } {
+      puts "WARNING: landing of $name left as routed: its narrow lead is not a planar run from the pin"
+      continue
+    }
+    lassign [lrange $access 1 2] ax ay
+    lassign [lrange $start 1 2] sx sy
+    if { $ax < [$pin_box xMin] || $ax > [$pin_box xMax] || $ay < [$pin_box yMin] || $ay > [$pin_box yMax] } {
+      puts "WARNING: landing of $name left as routed: the wire does not start on the pin"
+      continue
+    }
+    # Along the layer's direction first, then across
+    if { [$pin_layer getDirection] == "VERTICAL" } {
+      set corner [list $ax $sy]
+    } else {
+      set corner [list $sx $ay]
+    }
+    set points [list [list $ax $ay]]
+    foreach point [list $corner [list $sx $sy]] {
+      if { $point != [lindex $points end] } {
+        lappend points $point
+      }
+    }
+    set shapes {}
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+      lassign $a x0 y0
+      lassign $b x1 y1
+      lappend shapes [list [expr { min($x0, $x1) - $half }] [expr { min($y0, $y1) - $half }] \
+        [expr { max($x0, $x1) + $half }] [expr { max($y0, $y1) + $half }]]
+    }
+
+    # Spacing to the partition's obstructions and pins on the layer, other
+    # than the pin itself, and to the other trunks' shapes
+    set others {}
+    set inst [$pin getInst]
+    if { [$inst getOrient] != "R0" } {
+      puts "WARNING: landing of $name left as routed: [$inst getName] is not placed R0"
+      continue
+    }
+    lassign [$inst getOrigin] ox oy
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      if { [$obstruction getTechLayer] == $pin_layer } {
+        lappend others [list "[$inst getName] obstruction" [expr { [$obstruction xMin] + $ox }] \
+          [expr { [$obstruction yMin] + $oy }] [expr { [$obstruction xMax] + $ox }] [expr { [$obstruction yMax] + $oy }]]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if { $iterm == $pin } {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if { [$geometry getTechLayer] == $pin_layer } {
+            lappend others [list "pin [[$iterm getMTerm] getName]" [expr { [$geometry xMin] + $ox }] \
+              [expr { [$geometry yMin] + $oy }] [expr { [$geometry xMax] + $ox }] [expr { [$geometry yMax] + $oy }]]
+          }
+        }
+      }
+    }
+    foreach other $trunks {
+      if { $other == $net || [$other getWire] == "NULL" } {
+        continue
+      }
+      foreach box [wire_boxes [$other getWire]] {
+        if { [lindex $box 0] == $pin_layer } {
+          lappend others [concat [list "trunk [$other getName]"] [lrange $box 1 4]]
+        }
+      }
+    }
+    set clear 1
+    foreach shape $shapes {
+      foreach other $others {
+        set gap [box_gap $shape [lrange $other 1 4]]
+        if { $gap < $spacing } {
+          puts "WARNING: landing of $name left as routed: [format %.3f [expr { $gap / 1000.0 }]] um from [lindex $other 0]"
+          set clear 0
+          break
+        }
+      }
+      if { !$clear } {
+        break
+      }
+    }
+    if { !$clear } {
+      continue
+    }
+
+    set landing [list $pin_layer ROUTED $layer_rule {}]
+    foreach point $points {
+      lset landing 3 end+1 [list P {*}$point $half]
+    }
+    odb::dbWire_destroy $wire
+    encode_paths [odb::dbWire_create $net] [concat [list $landing] [lrange $paths $lead end]]
+    puts [format "Landing of %s: %d narrow paths from (%.2f, %.2f) replaced at %.2f um" $name $lead \
+      [expr { $ax / 1000.0 }] [expr { $ay / 1000.0 }] [expr { $width / 1000.0 }]]
+    incr landed
+  }
+  return $landed
+}
+
 # Routes the unrouted trunks alone on the clock layers, with every other net
 # held: routed nets stay as obstacles, unrouted ones are marked special for
 # the session. Diodes go on trunks that break the antenna rule, and those
@@ -424,6 +703,7 @@ proc route_trunk_pass { drc_prefix args } {
     }
     filler_placement $::env(FILL_CELLS)
   }
+  puts "Trunk pass: [land_partition_pins] trunks landed on partition clock pins at the rule's width"
   tee -file ${drc_prefix}_antennas.rpt {check_antennas -verbose}
 
   release_trunks $hold
