@@ -512,8 +512,22 @@ proc land_partition_pins { } {
       puts "WARNING: landing of $name left as routed: its narrow lead is not a planar run from the pin"
       continue
     }
+    # The lead joins the rule's paths at its last point
+    set join [lindex $paths [expr { $lead - 1 }] 3 end]
+    set joined 0
+    foreach path [lrange $paths $lead end] {
+      foreach item [lindex $path 3] {
+        if { [lindex $item 0] == "P" && [lrange $item 1 2] == [lrange $join 1 2] && [lindex $path 0] == $pin_layer } {
+          set joined 1
+        }
+      }
+    }
+    if { !$joined } {
+      puts "WARNING: landing of $name left as routed: its narrow lead does not end on the rule's paths"
+      continue
+    }
     lassign [lrange $access 1 2] ax ay
-    lassign [lrange $start 1 2] sx sy
+    lassign [lrange $join 1 2] sx sy
     if { $ax < [$pin_box xMin] || $ax > [$pin_box xMax] || $ay < [$pin_box yMin] || $ay > [$pin_box yMax] } {
       puts "WARNING: landing of $name left as routed: the wire does not start on the pin"
       continue
@@ -594,12 +608,15 @@ proc land_partition_pins { } {
       continue
     }
 
-    set landing [list $pin_layer ROUTED $layer_rule {}]
-    foreach point $points {
-      lset landing 3 end+1 [list P {*}$point $half]
+    # One straight path per segment, as the router writes them: the
+    # router's reader takes a path's points pairwise (DRT-1010 on a path
+    # that turned, probe p1)
+    set landing {}
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+      lappend landing [list $pin_layer ROUTED $layer_rule [list [list P {*}$a $half] [list P {*}$b $half]]]
     }
     odb::dbWire_destroy $wire
-    encode_paths [odb::dbWire_create $net] [concat [list $landing] [lrange $paths $lead end]]
+    encode_paths [odb::dbWire_create $net] [concat $landing [lrange $paths $lead end]]
     puts [format "Landing of %s: %d narrow paths from (%.2f, %.2f) replaced at %.2f um" $name $lead \
       [expr { $ax / 1000.0 }] [expr { $ay / 1000.0 }] [expr { $width / 1000.0 }]]
     incr landed
