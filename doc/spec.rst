@@ -638,6 +638,19 @@ them. The ECO stage keeps that order. A trunk that the signal route leaves a
 marker against, or that takes an antenna diode, loses its wire and is routed
 again in a trunk session of its own, around the signal nets as they lie.
 
+The APB clock ``pclk`` has a tree of its own at the top, whose trunks follow
+the same rule. The detailed router narrows a trunk to the minimum width near
+the pins it connects; at a cell pin on Metal1 that is the via stack, but the
+partition clock pin lies on Metal4. At the end of each trunk session of the
+top the narrow Metal4 lead of each trunk into a partition clock pin is
+therefore replaced by the rule's width, straight from the pin along Metal4
+(``land_partition_pins`` in ``flow/trunk_route.tcl``), where the partition's
+abstract keeps its Metal4 obstruction at least the rule's spacing away. The
+trunk report (``scripts/trunk_report.py``) walks the tree of every clock
+port of a level, counts a net into a partition clock pin as a trunk, and
+fails on any segment off Metal4 and Metal5 away from its pins or narrower
+than double width on them.
+
 Clock gates are ``sg13g2_slgcp_1`` cells behind the wrapper
 ``tdl_clock_gate``. They stop the read side of a disabled path and the
 register-file banks between writes.

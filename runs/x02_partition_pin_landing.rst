@@ -1,0 +1,103 @@
+======================================================
+x02 Trunk check over every clock tree, and pin landing
+======================================================
+
+Probe p1 built the top on this machine from a clean clone of commit
+80a385e (the flow of release 1.1) with ``THREADS=4`` and the partition's
+placement views (``PARTITION_STAGE=abstract``, the default of a top-only
+make), up to the top's trunk session (``8_route_trunks.odb``). It is not the
+release layout: the partition under it is placed, not routed. Later parts
+of the same probe (p1c, p1d) took the landing of section 3 into that clone
+and went on from the top's trunk session. No database of the probe is kept.
+
+1. What the trunk check did not read
+====================================
+
+The trunk check of ``make signoff`` walked the tree below ``clk`` alone,
+and counted as a trunk only a net whose every load is a tree buffer. At the
+top that left out the 59 trunk nets of the ``pclk`` tree and the four nets
+from the top's last buffers into the partition clock pins (``net6902`` to
+``net6905`` in p1), to which ``flow/cts_top.tcl`` gives the trunk rule.
+
+The check was rewritten (commit e7120e5): ``--port`` is given once per
+clock port of the level, each tree is reported with its own count, and a
+load on a partition's clock pin ends a trunk as a tree buffer does. On p1's
+trunk session, with the global route log::
+
+    port clk: 127 trunk nets, 4 with exceptions
+    port pclk: 59 trunk nets, 0 with exceptions
+    186 trunk nets, 4 with exceptions, ports clk pclk (rule and routing from wires)
+
+The four exceptions are the nets into the partition clock pins, each
+"Metal4 wire 0.20 um wide". ``net6902`` (u_path0) read from the database:
+the pin is 0.20 x 0.80 um on Metal4 at x = 255.26 to 255.46 um, y = 1,542.2
+to 1,543.0 um; the wire leaves the pin's access point (255.36, 1,542.87) at
+0.20 um, runs 0.48 um east and 1.89 um north at that width, and carries the
+rule's 0.40 um from (255.84, 1,544.76) on to the buffer. ``net6904`` and
+``net6905`` have the same form; ``net6903`` runs 1.89 um north at 0.20 um
+without the jog. This is the detailed router's auto-taper of a
+non-default-rule net near its pins; the installed OpenROAD (26Q2) has no
+command that turns it off for a net.
+
+2. Bad inputs
+=============
+
+``tests/trunks/damage_trunk.py`` adds 20 um of wire over the middle of the
+longest Metal4 or Metal5 segment of a ``pclk`` trunk: on Metal3 (case
+``metal3``), or on the segment's own layer at minimum width (case
+``width``). On p1's trunk session both cases damaged the root net ``pclk``
+at (1,722.72, 1,721.24) to (1,722.72, 1,741.24) um. The check as it was
+before e7120e5, run as ``make signoff`` ran it (no ``--port``), passed
+both damaged copies (``123 trunk nets, 0 with exceptions``, exit 0). The
+new check failed both, on that net::
+
+    0  pclk  2  clock_trunk  0.40/0.42  0.40/0.42  Metal3 20 Metal4 194 Metal5 121  20 um on Metal3 away from its pins
+    0  pclk  2  clock_trunk  0.40/0.42  0.40/0.42  Metal4 214 Metal5 121            Metal4 wire 0.20 um wide
+
+``make test-checks`` runs these two cases on the routed top of each
+``make signoff``. It needs the clean top's ``pclk`` tree without exception,
+then each damaged copy must fail with the ``pclk`` count one exception
+higher, the ``clk`` count unchanged and the damaged net's own row flagged.
+Run by hand on p1's trunk session (clean ``clk`` count 4 exceptions, as
+above), those steps passed.
+
+3. Landing
+==========
+
+``land_partition_pins`` (``flow/trunk_route.tcl``) runs at the end of every
+trunk session at a level with partitions. For each trunk with a partition
+clock pin it replaces the narrow paths that lead the wire from the pin with
+the rule's width, straight from the pin's access point along Metal4 (the
+layer runs north and south) and then across to the point where the narrow
+lead ended. The rest of the wire is written back as it was, vias and patch
+rectangles included. The partition's abstract opens its Metal4 obstruction
+0.82 um on each side of the clock pin and keeps it 0.67 um below the
+access point, so the landing lies 0.72 um from the obstruction at the side
+and 0.47 um below, against the rule's 0.42 um; the procedure checks that
+spacing and the spacing to the other trunks, and leaves a wire with a
+warning where either fails.
+
+The first form (commit 7c07ee0) wrote the turn as one path of three points.
+In p1b's signal session the detailed router read three of the held
+landings as diagonals (DRT-1010 on ``net6902``, ``net6904`` and
+``net6905``), and for ``net6903`` the landing joined the rule's paths at
+the first point of the first of them rather than where the router's lead
+had ended. The run was stopped. The second form (commit c63db68) writes one
+straight path per segment and joins where the lead ended.
+
+p1c, with the second form, from the top's global route (6 threads):
+
+==========================  ====================================================
+Step                        Result
+==========================  ====================================================
+trunk session               187 trunk nets routed, 4 landed (154 s)
+trunk check on              port clk: 127 trunk nets, 0 with exceptions;
+``8_route_trunks.odb``      port pclk: 59 trunk nets, 0 with exceptions
+signal session              no DRT-1010; 0 violations at the end (1,064 s)
+trunk check on              port clk: 127 trunk nets, 0 with exceptions;
+``8_route.odb``             port pclk: 59 trunk nets, 0 with exceptions
+==========================  ====================================================
+
+Each landed wire now reads, for ``net6902``: 0.40 um from (255.36,
+1,542.87) to (255.36, 1,544.76), 0.40 um to (255.84, 1,544.76), then the
+router's paths of the rule.

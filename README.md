@@ -182,9 +182,23 @@ Closed:
   widened on Metal4 and Metal5 by the rule's extra spacing (commit
   6044c40, run r10). The earlier hold, a routed wire without guides, was
   read at default width and rewritten by the router, which hid shorts
-  beside the partition clock pins (runs r07 to r09). The trunk reports list
-  no exception over 383 partition trunk nets (run o09) and 130 top trunk
-  nets (run r10).
+  beside the partition clock pins (runs r07 to r09).
+- Each top trunk that feeds a partition lands on the partition's Metal4
+  clock pin at the rule's width (`land_partition_pins` in
+  `flow/trunk_route.tcl`, run at the end of every trunk session of the
+  top; record x02). The detailed router narrows a rule's wire to minimum
+  width near its pins, and the installed OpenROAD cannot turn that off, so
+  each of the four reached its pin with 2 to 2.5 um of 0.20 um Metal4.
+  The landing replaces that lead with the rule's width straight from the
+  pin, where the partition's abstract keeps its Metal4 obstruction at least
+  the rule's spacing away.
+- The trunk report (`make trunks`, and `LEVEL_trunks.rpt` in each hand-off
+  folder) walks the tree of every clock port of the level (`clk`, and
+  `pclk` at the top) and counts a net into a partition clock pin as a
+  trunk; it fails on a trunk segment off Metal4 and Metal5 away from its
+  pins or narrower than double width on them. `make test-checks` sees it
+  fail on two damaged copies of the routed top, a `pclk` trunk with 20 um
+  of Metal3 and one with 20 um of single-width Metal4 (record x02).
 - The ECO stage repairs setup and the electrical limits with the slow corner
   alone, then hold and the electrical limits again with both corners loaded
   and a 0.1 ns setup margin, so that no hold buffer breaks setup at slow. It
@@ -315,9 +329,6 @@ Open:
   global router's detours round them left setup at -1.63 ns after repair;
   the output stage's region overflowed the band. The register file lies by
   the APB pins unguided.
-- Three of the four top trunks reach their partition clock pin with a short
-  Metal4 jog from the next track (runs r09 and r10; not looked at since);
-  sign-off's DRC, LVS and routing checks pass with them.
 - The kit has no SRAM view at -40 C: its `fast_1p32V_m55C` view stands in
   for the corner `fast_1p32V_m40C` at both levels.
 - Mutant survivors that are argued equivalent in the design review:
@@ -329,6 +340,9 @@ Open:
   strengthening of tree drivers by load slew is written twice, in
   `flow/cts.tcl` and `flow/cts_top.tcl`. Merging either changes the
   flow files of release 1.1, so it waits for the next release run.
+  `tests/trunks/damage_trunk.py` reads wire segments as
+  `scripts/trunk_report.py` does; the two are kept apart so that the bad
+  input does not rest on the reader of the check it tests.
 
 ## Building and testing
 
@@ -371,7 +385,8 @@ builds both levels to GDS and runs `signoff run --record` on each (the
 partition's while the top is laid out; the top's after it, since its
 `levels` check reads the partition's run), then the own checks:
 the layer-by-layer antenna count on both levels' GDS (beside the sign-off
-runs), four-state and scan shift simulation, the trunk report, flat timing
+runs), four-state and scan shift simulation, the trunk report of every
+clock tree of each level, flat timing
 and flat clock skew and insertion (`make flat-timing flat-clock`, on the
 netlists and parasitics of the two sign-off runs), partition utilization,
 the bad-input cases of those checks (`make test-checks`), and the hand-off
@@ -399,7 +414,8 @@ write times are left out of the sums; nothing else is.
     make abstract-check
 
 write the hand-off views of a level into `build/handoff/LEVEL/` (GDS, LEF,
-Liberty at three corners, netlists, SPEF, SDC and a manifest) and compare
+Liberty at three corners, netlists, SPEF, SDC, pin order, trunk report and
+a manifest) and compare
 the partition's views with its routed layout (`doc/integration.rst`,
 sections 10 and 11).
 
