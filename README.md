@@ -42,6 +42,14 @@ script with its make targets and test, and records; none changes a flow
 stage, `make signoff`, the RTL, the constraints or the sign-off
 configurations.
 
+**Open since release 1.1:** the trunk check of `make signoff` read the
+`clk` tree alone. It now reads every clock tree of each level and the nets
+into the partition clock pins (commit e7120e5), and on probe p1 it found
+those four nets narrowed to 0.20 um on Metal4 at the pins; the flow now
+lands them at the rule's width (commits 7c07ee0 and c63db68, record x02).
+This changes the top's layout and `make signoff`, so release 1.1 no longer
+stands for the current commit until a new one-go `make signoff` passes.
+
 Release 1.0 passes sign-off and its release bars at both levels (run g09:
 SIGNOFF PASS, 28 and 29 checks with `--record`, setup +0.153 and +0.312 ns,
 hold +0.049 and +0.057 ns; release bars 30 and 31 checks), and every own
@@ -78,7 +86,7 @@ column is in `runs/`.
 | Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g19 |
 | Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.639 ns at slow and 0.416 ns at fast over 7,296 sinks, insertion 4.797 ns (pass) | g19 |
 | Flat timing across the hierarchy | no negative slack | setup +0.140 ns in func, +4.624 ns in shift; hold +0.025 ns (pass) | g19 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: 755 trunk nets, no exception; moose_tdl: 130 trunk nets, no exception | g19 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | open: g19's counts (tdl_path 755, moose_tdl 130 trunk nets, no exception) are of the `clk` tree alone, without the `pclk` tree and the four nets into the partition clock pins; the check that reads them all has not yet run on a full layout | g19 |
 | Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels (sign-off) | g19 |
 | Static IR drop | 1.25% per level | both levels pass | g19 |
 | DRC, LVS, antennas (sign-off) | no violation | both levels clean | g19 |
