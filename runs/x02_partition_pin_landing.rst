@@ -101,3 +101,12 @@ trunk check on              port clk: 127 trunk nets, 0 with exceptions;
 Each landed wire now reads, for ``net6902``: 0.40 um from (255.36,
 1,542.87) to (255.36, 1,544.76), 0.40 um to (255.84, 1,544.76), then the
 router's paths of the rule.
+
+p1d then ran the top's ECO stage on p1c's route (6 threads, 1,170 s for its
+signal route). Its trunk session found every trunk routed ("Trunk pass:
+every trunk is routed"), its signal pass ended with 0 violations and no
+DRT-1010, and the trunk check on ``9_eco.odb``, with the global route log,
+read ``port clk: 127 trunk nets, 0 with exceptions`` and ``port pclk: 59
+trunk nets, 0 with exceptions``. The probe stopped there: on placement
+views the top has no GDS, so no sign-off DRC of the landing was run on it.
+The one-go run of commit c63db68 is the first to do so.
