@@ -624,6 +624,68 @@ proc land_partition_pins { } {
   return $landed
 }
 
+# ------------------------------------------------------------------------------
+# Partition pin rows
+# ------------------------------------------------------------------------------
+#
+# Every signal pin of a partition lies on Metal4 along its north edge, and
+# the trunks are routed before the signal nets. In run g22 a top trunk ran
+# on Metal5 0.72 um above u_path1's edge for 153 um and dropped to it on
+# Metal4 0.18 um beside two of its pins, so those pins had no access left:
+# the signal session ended with 4 markers at them (two of them shorts with
+# the partition) through 20 iterations. During a trunk pass each partition's
+# edge therefore carries routing blockages on the trunk layers, from the
+# edge to PIN_ROW_KEEPOUT um above it, open only over the partition's clock
+# pin, where its trunk lands. They are removed when the pass ends.
+set PIN_ROW_KEEPOUT 3.0
+set PIN_ROW_CLOCK_GAP 3.0
+
+proc pin_row_blockages { } {
+  if { ![info exists ::env(BLOCK_MASTER)] || $::env(BLOCK_MASTER) == "" } {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$block getDbUnitsPerMicron]
+  set depth [expr { round($::PIN_ROW_KEEPOUT * $dbu) }]
+  set gap   [expr { round($::PIN_ROW_CLOCK_GAP * $dbu) }]
+  lassign [split $::env(CLOCK_ROUTING_LAYERS) -] low high
+  set layers {}
+  set inside 0
+  foreach layer [$tech getLayers] {
+    if { [$layer getType] != "ROUTING" } {
+      continue
+    }
+    if { [$layer getName] == $low } {
+      set inside 1
+    }
+    if { $inside } {
+      lappend layers $layer
+    }
+    if { [$layer getName] == $high } {
+      break
+    }
+  }
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != $::env(BLOCK_MASTER) } {
+      continue
+    }
+    set box [$inst getBBox]
+    set top [$box yMax]
+    set clock [[$inst findITerm clk] getBBox]
+    set centre [expr { ([$clock xMin] + [$clock xMax]) / 2 }]
+    set spans [list [list [$box xMin] [expr { $centre - $gap }]] [list [expr { $centre + $gap }] [$box xMax]]]
+    foreach layer $layers {
+      foreach span $spans {
+        lassign $span x0 x1
+        lappend blockages [odb::dbObstruction_create $block $layer $x0 $top $x1 [expr { $top + $depth }]]
+      }
+    }
+  }
+  return $blockages
+}
+
 # Routes the unrouted trunks alone on the clock layers, with every other net
 # held: routed nets stay as obstacles, unrouted ones are marked special for
 # the session. Diodes go on trunks that break the antenna rule, and those
@@ -658,8 +720,9 @@ proc route_trunk_pass { drc_prefix args } {
     }
   }
   set hold [hold_trunks $routed 0]
+  set pin_rows [pin_row_blockages]
   puts "Trunk pass: [llength $open] trunk nets to route, [llength $routed] held as blockages,\
-    [llength $held] other nets held"
+    [llength $held] other nets held, [llength $pin_rows] pin row blockages"
   set_routing_layers -signal $::env(CLOCK_ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
   detailed_route -output_drc ${drc_prefix}.rpt {*}$args
   set violations [drt::detailed_route_num_drvs]
@@ -719,6 +782,9 @@ proc route_trunk_pass { drc_prefix args } {
       fail "trunk antenna round $round left $violations violations"
     }
     filler_placement $::env(FILL_CELLS)
+  }
+  foreach blockage $pin_rows {
+    odb::dbObstruction_destroy $blockage
   }
   puts "Trunk pass: [land_partition_pins] trunks landed on partition clock pins at the rule's width"
   tee -file ${drc_prefix}_antennas.rpt {check_antennas -verbose}

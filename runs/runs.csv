@@ -102,3 +102,6 @@ f05,2026-12-22,8495eb2 (probe on g18 files; sta sessions and signoff --only timi
 g19,2026-12-22,7d00277,both,make signoff (one go; release 1.1): SIGNOFF PASS at both levels with --record and every own check (antenna count clean; flat skew 0.639 ns; flat hold +0.025 ns); release bars 30 and 31 checks pass; partition databases equal g18 and top databases through the ECO equal b2,0.140,0.000,0.025,0,0,1343286
 h01,2026-12-23,7d00277 with the partition ECO's hold session on the kit's fast view with ranges (not kept; from g19's 8_route),tdl_path,ECO and antenna stage again; signoff run without --record: every check but record passes; 141 hold buffers (g19 54); hold +0.0349 ns at sign-off (g19 +0.0255); rejected for release 1.1 (flow frozen),0.141,0.000,0.035,0,0,1343286
 g20,2026-12-23,7d00277,both,make signoff again in a second clean clone (repeat of g19): SIGNOFF PASS at both levels with --record and every own check; all 123 stage and hand-off files of both levels identical to g19 (scripts/stage_sums.py),0.140,0.000,0.025,0,0,1343286
+p1,2026-12-23,80a385e then 7c07ee0 and c63db68 (landing; probe of the top on the partition's placement views),moose_tdl,trunk session to ECO; mended trunk check: clk 127 trunk nets 4 exceptions (0.20 um Metal4 into the partition clock pins) and pclk 59 none before the landing; none at either port after it through the ECO (record x02),not run,not run,not run,0,0,not run
+g22,2026-12-23,c63db68,both,make signoff (one go) failed: partition SIGNOFF PASS (28 checks) and its own checks; top signal session left 4 markers at u_path1's pin row under a held trunk (record g22); partition differs from g19 from the tree on,0.141,0.000,0.022,0,4,1343286
+r1,2026-12-23,e7120e5 (release 1.1 flow and mended check) on g22's routed partition,moose_tdl,top to signal session: the same 4 markers as g22 (record g22),not run,not run,not run,0,4,not run

@@ -110,3 +110,35 @@ read ``port clk: 127 trunk nets, 0 with exceptions`` and ``port pclk: 59
 trunk nets, 0 with exceptions``. The probe stopped there: on placement
 views the top has no GDS, so no sign-off DRC of the landing was run on it.
 The one-go run of commit c63db68 is the first to do so.
+
+4. Pin rows
+===========
+
+Run g22 stopped in the top's signal session with four markers at two
+partition pins under a top trunk that the trunk session had laid along
+u_path1's edge (record g22). The trunk session now blocks Metal4 and
+Metal5 from each partition's edge to 3 um above it, open 3 um either side
+of its clock pin, while it routes (``pin_row_blockages`` in
+``flow/trunk_route.tcl``; 16 blockages at the top).
+
+Probe p2 took g22's build folder, both levels, with that change (the
+partition's stamps rewritten for ``flow/trunk_route.tcl``, which does
+nothing at the partition, so that only the top's route ran again) and
+routed the top from g22's global route with 8 threads:
+
+==========================  ====================================================
+Step                        Result
+==========================  ====================================================
+trunk session               220 trunk nets routed to 0 violations, 4 landed;
+                            over u_path1's pin row only the landed clock
+                            trunk ``net6874`` remains
+signal session              0 violations (g22: 4 through 20 iterations);
+                            stage 882 s; after the route setup +1.439 ns and
+                            hold -0.098 ns at the stage's own timing, before
+                            the ECO's hold repair
+trunk check on              port clk: 160 trunk nets, 0 with exceptions;
+``8_route.odb``             port pclk: 59 trunk nets, 0 with exceptions
+==========================  ====================================================
+
+The probe's ECO stage was started after these figures; the GDS stage and
+sign-off were not run on it.

@@ -38,17 +38,28 @@ g20). The design is therefore signed off at release 1.1: SIGNOFF PASS at
 both levels, every own check and the release bars pass, and the one-go
 run repeats. What is still open, none of it a sign-off miss, is listed under
 "Closed and open" below. Commits after the tag add the stage checksum
-script with its make targets and test, and records; none changes a flow
-stage, `make signoff`, the RTL, the constraints or the sign-off
-configurations.
+script, change the trunk check of `make signoff` and the top's trunk
+session (below), and change no RTL, constraint or sign-off configuration;
+the figures of the table below are release 1.1's (run g19).
 
-**Open since release 1.1:** the trunk check of `make signoff` read the
-`clk` tree alone. It now reads every clock tree of each level and the nets
-into the partition clock pins (commit e7120e5), and on probe p1 it found
-those four nets narrowed to 0.20 um on Metal4 at the pins; the flow now
-lands them at the rule's width (commits 7c07ee0 and c63db68, record x02).
-This changes the top's layout and `make signoff`, so release 1.1 no longer
-stands for the current commit until a new one-go `make signoff` passes.
+**Open since release 1.1, and not signed off at the current commit:** the
+trunk check of `make signoff` read the `clk` tree alone. It now reads every
+clock tree of each level and the nets into the partition clock pins
+(commit e7120e5), and on probe p1 it found those four nets narrowed to
+0.20 um on Metal4 at the pins; the flow now lands them at the rule's width
+(commits 7c07ee0 and c63db68, record x02). Run g22, the one-go `make
+signoff` of c63db68 on the machine that replaced g19's, failed (record
+g22): the partition passes sign-off (28 checks; setup +0.141 ns, hold
++0.022 ns) and its own checks, but on this machine the flow gives another
+partition tree than g19's, and with it the top's trunk session laid a
+trunk along u_path1's pin row, so the top's signal session left 4 markers
+at two partition pins. Release 1.1's own flow (probe r1) fails in the
+same way on that partition. The trunk session now keeps the trunks off
+each partition's pin row, and on g22's global route the top routes
+without a marker and with no trunk exception at either clock port (probe
+p2, record x02). No one-go `make signoff` of the current commit has run,
+so the trunk items, the mended check on a full layout and the top's
+sign-off on this machine are open.
 
 Release 1.0 passes sign-off and its release bars at both levels (run g09:
 SIGNOFF PASS, 28 and 29 checks with `--record`, setup +0.153 and +0.312 ns,
@@ -199,7 +210,11 @@ Closed:
   each of the four reached its pin with 2 to 2.5 um of 0.20 um Metal4.
   The landing replaces that lead with the rule's width straight from the
   pin, where the partition's abstract keeps its Metal4 obstruction at least
-  the rule's spacing away.
+  the rule's spacing away. While the trunk session routes, Metal4 and
+  Metal5 are blocked from each partition's edge to 3 um above it, but over
+  its clock pin, so that no trunk takes the access of the partition's
+  signal pins (run g22 stopped on that; probe p2 routes clean with it).
+  Neither has yet run in a one-go `make signoff`.
 - The trunk report (`make trunks`, and `LEVEL_trunks.rpt` in each hand-off
   folder) walks the tree of every clock port of the level (`clk`, and
   `pclk` at the top) and counts a net into a partition clock pin as a
@@ -337,6 +352,10 @@ Open:
   global router's detours round them left setup at -1.63 ns after repair;
   the output stage's region overflowed the band. The register file lies by
   the APB pins unguided.
+- On the machine of run g22 the unchanged flow gives the partition another
+  clock tree than g19's (`6_cts_balanced` on; netlist and scan database
+  identical; record g22). The cause was not looked for. Sign-off still
+  passes on it (hold +0.022 ns against g19's +0.0255 ns).
 - The kit has no SRAM view at -40 C: its `fast_1p32V_m55C` view stands in
   for the corner `fast_1p32V_m40C` at both levels.
 - Mutant survivors that are argued equivalent in the design review:
@@ -370,9 +389,8 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 15 minutes in a clean clone with an empty HOME (commit ca4f4d2,
-`.ci/run`, 918 s), with the machine otherwise idle; later commits change
-only records and documents.
+took 17 minutes in a clean clone with an empty HOME (commit b518b6a,
+`.ci/run`, 1,002 s), with run g22 beside it.
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
