@@ -389,8 +389,8 @@ and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, and the scan shift simulation of both levels. It
-took 17 minutes in a clean clone with an empty HOME (commit b518b6a,
-`.ci/run`, 1,002 s), with run g22 beside it.
+took 17 minutes in a clean clone with an empty HOME (commit 04cf33c,
+`.ci/run`, 1,005 s), with probe p2's ECO beside it.
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
