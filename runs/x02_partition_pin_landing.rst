@@ -140,5 +140,10 @@ trunk check on              port clk: 160 trunk nets, 0 with exceptions;
 ``8_route.odb``             port pclk: 59 trunk nets, 0 with exceptions
 ==========================  ====================================================
 
-The probe's ECO stage was started after these figures; the GDS stage and
-sign-off were not run on it.
+The probe's ECO stage then ran with 8 threads. Its first trunk session
+routed the trunks that its repairs had opened, landed the four partition
+trunks again and ended clean; the trunk check on its ``9_eco_trunks.odb``
+read ``port clk: 160 trunk nets, 0 with exceptions`` and ``port pclk: 59
+trunk nets, 0 with exceptions``. Its two signal passes logged 0
+violations each. The stage had not written ``9_eco.odb`` when this record
+was written, and the GDS stage and sign-off were not run on the probe.
