@@ -340,13 +340,19 @@ proc open_trunk_nets { } {
 # feeds it reached the pin with a few um of Metal4 at 0.20 um: a jog from
 # the pin's access point to the next track and a piece up to where the
 # rule's width begins (run p1). The landing below replaces those narrow
-# paths, which lead the wire, with the rule's width straight from the access
-# point along the pin layer's direction, then across to the first point of
-# the rule. The partition's abstract keeps its Metal4 obstruction 0.8 um
-# from the pin's sides and below the pin, so the rule's spacing holds; the
-# landing checks that and the spacing to the other trunks' shapes, and
-# leaves the wire as routed, with a warning, where either fails or the wire
-# has another form. The trunk report then names the net.
+# paths, which lead the wire, with the rule's width from the partition's
+# edge over the pin along the pin layer's direction, then across to the
+# first point of the rule. Its wide metal reaches half the rule's width
+# into the pin and no further: inside the partition the partition's own
+# trunk comes up to the pin at the rule's width and ends 0.3 um into it, and
+# a landing drawn from the access point (0.13 um from the edge) left a notch
+# of 0.17 um between the two, under the layer's 0.21 um space or notch rule
+# (M4.b; 8 markers in the top's sign-off DRC of probe p2, two at each pin).
+# From the edge the notch is 0.3 um. The partition's abstract keeps its
+# Metal4 obstruction 0.8 um from the pin's sides and below the pin, so the
+# rule's spacing holds; the landing checks that and the spacing to the other
+# trunks' shapes, and leaves the wire as routed, with a warning, where either
+# fails or the wire has another form. The trunk report then names the net.
 
 # A wire as a list of paths: layer, wire type, rule (or NULL) and items, each
 # item a point {P x y ext}, a via {V via}, a tech via {T via} or a patch
@@ -532,7 +538,21 @@ proc land_partition_pins { } {
       puts "WARNING: landing of $name left as routed: the wire does not start on the pin"
       continue
     }
-    # Along the layer's direction first, then across
+    # From the partition's edge over the pin, along the layer's direction
+    # first, then across
+    set inst_box [[$pin getInst] getBBox]
+    if { [$pin_layer getDirection] == "VERTICAL" && [$pin_box yMax] == [$inst_box yMax] } {
+      set ay [$pin_box yMax]
+    } elseif { [$pin_layer getDirection] == "VERTICAL" && [$pin_box yMin] == [$inst_box yMin] } {
+      set ay [$pin_box yMin]
+    } elseif { [$pin_layer getDirection] == "HORIZONTAL" && [$pin_box xMax] == [$inst_box xMax] } {
+      set ax [$pin_box xMax]
+    } elseif { [$pin_layer getDirection] == "HORIZONTAL" && [$pin_box xMin] == [$inst_box xMin] } {
+      set ax [$pin_box xMin]
+    } else {
+      puts "WARNING: landing of $name left as routed: its pin does not end on the partition's edge along the layer's direction"
+      continue
+    }
     if { [$pin_layer getDirection] == "VERTICAL" } {
       set corner [list $ax $sy]
     } else {
@@ -617,8 +637,8 @@ proc land_partition_pins { } {
     }
     odb::dbWire_destroy $wire
     encode_paths [odb::dbWire_create $net] [concat $landing [lrange $paths $lead end]]
-    puts [format "Landing of %s: %d narrow paths from (%.2f, %.2f) replaced at %.2f um" $name $lead \
-      [expr { $ax / 1000.0 }] [expr { $ay / 1000.0 }] [expr { $width / 1000.0 }]]
+    puts [format "Landing of %s: %d narrow paths replaced at %.2f um from the partition's edge at (%.2f, %.2f)" $name $lead \
+      [expr { $width / 1000.0 }] [expr { $ax / 1000.0 }] [expr { $ay / 1000.0 }]]
     incr landed
   }
   return $landed
