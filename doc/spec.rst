@@ -643,9 +643,14 @@ the same rule. The detailed router narrows a trunk to the minimum width near
 the pins it connects; at a cell pin on Metal1 that is the via stack, but the
 partition clock pin lies on Metal4. At the end of each trunk session of the
 top the narrow Metal4 lead of each trunk into a partition clock pin is
-therefore replaced by the rule's width, straight from the pin along Metal4
-(``land_partition_pins`` in ``flow/trunk_route.tcl``), where the partition's
-abstract keeps its Metal4 obstruction at least the rule's spacing away. The
+therefore replaced by the rule's width along Metal4 from the partition's
+edge (``land_partition_pins`` in ``flow/trunk_route.tcl``), where the
+partition's abstract keeps its Metal4 obstruction at least the rule's
+spacing away. The landing reaches half the rule's width (0.2 um) into the
+0.8 um pin. The partition's own trunk comes up to the pin at the rule's
+width and covers the pin's inner 0.3 um, so between the two the pin alone,
+0.2 um wide, runs for 0.3 um, and the notch beside it keeps Metal4's
+0.21 um space and notch rule (M4.b). The
 trunk report (``scripts/trunk_report.py``) walks the tree of every clock
 port of a level, counts a net into a partition clock pin as a trunk, and
 fails on any segment off Metal4 and Metal5 away from its pins or narrower

@@ -105,3 +105,5 @@ g20,2026-12-23,7d00277,both,make signoff again in a second clean clone (repeat o
 p1,2026-12-23,80a385e then 7c07ee0 and c63db68 (landing; probe of the top on the partition's placement views),moose_tdl,trunk session to ECO; mended trunk check: clk 127 trunk nets 4 exceptions (0.20 um Metal4 into the partition clock pins) and pclk 59 none before the landing; none at either port after it through the ECO (record x02),not run,not run,not run,0,0,not run
 g22,2026-12-23,c63db68,both,make signoff (one go) failed: partition SIGNOFF PASS (28 checks) and its own checks; top signal session left 4 markers at u_path1's pin row under a held trunk (record g22); partition differs from g19 from the tree on,0.141,0.000,0.022,0,4,1343286
 r1,2026-12-23,e7120e5 (release 1.1 flow and mended check) on g22's routed partition,moose_tdl,top to signal session: the same 4 markers as g22 (record g22),not run,not run,not run,0,4,not run
+p2,2026-12-23,04cf33c (pin-row blockages) then 7a81d12 on g22's build folder,moose_tdl,top from g22's global route through ECO and GDS; top sign-off without --record: 29 passed and drc failed (M4.b: 8 markers; a 0.17 um notch beside each partition clock pin between the landing and the partition's trunk; record x02 section 5); trunk check clk 160 and pclk 59 trunk nets without exception,0.290,0.000,0.073,0,8,6793298
+g23,2026-12-23,7a81d12,both,make signoff (one go) stopped by hand in the partition's GDS stage (1.6 h) once probe p2 had shown the top's M4.b failure at the same flow; no result,not run,not run,not run,0,not run,not run

@@ -147,3 +147,47 @@ read ``port clk: 160 trunk nets, 0 with exceptions`` and ``port pclk: 59
 trunk nets, 0 with exceptions``. Its two signal passes logged 0
 violations each. The stage had not written ``9_eco.odb`` when this record
 was written, and the GDS stage and sign-off were not run on the probe.
+
+5. Sign-off DRC of the landing
+==============================
+
+Probe p2 went on in its clone, brought to commit 7a81d12 (flow files as
+p2 had them), with ``THREADS=7``: the ECO stage again from p2's
+``8_route.odb`` (the first ECO had been stopped before it wrote
+``9_eco.odb``), then the GDS stage and the top's sign-off (``signoff run
+signoff/moose_tdl.toml -j 4``, without ``--record``; the partition's run
+beside it is g22's).
+
+==========================  ====================================================
+Step                        Result
+==========================  ====================================================
+ECO                         trunk session: every trunk routed; signal pass and
+                            three antenna rounds (7, 2 and 2 nets routed
+                            again) each ended with 0 violations; signal
+                            route 1,530 s
+GDS stage                   layer-by-layer count: no gate shape flagged
+                            (1,464 s); stage timing setup +0.290 ns at slow,
+                            hold +0.104 ns at fast
+trunk check on              port clk: 160 trunk nets, 0 with exceptions;
+``9_final.odb``             port pclk: 59 trunk nets, 0 with exceptions
+top sign-off                ``SIGNOFF FAIL moose_tdl``: 29 passed, failed:
+                            drc (setup +0.28997 ns, hold +0.07258 ns)
+==========================  ====================================================
+
+The DRC failure is rule M4.b, Metal4 space or notch of 0.21 um, 8 markers
+at y = 1,542.50 to 1,542.67 um, two at each partition clock pin (u_path0:
+x = 255.16 to 255.26 and 255.46 to 255.56 um; the same 0.1 um either side
+of the pins of u_path1 to u_path3). The partition's own trunk (its net
+``clk``) comes up to the pin on Metal4 at the rule's 0.40 um and ends at
+y = 1,542.50 um, 0.3 um into the 0.8 um pin; the landing's 0.40 um began
+at the pin's access point, 1,542.87 um, with half its width of extension,
+so at 1,542.67 um. Between the two only the 0.20 um pin joined them, and
+on each side of it lay a notch 0.17 um high. The top's database sees the
+partition only through its abstract, so the router's own check and every
+stage before the sign-off DRC passed it; release 1.1, whose top trunk kept
+the router's narrow lead, had no such notch.
+
+The landing now starts at the partition's edge (commit f3dc0b5): its first
+point is the pin's outer end (1,543.00 um), so its wide metal reaches
+0.20 um into the pin, and the notch is 0.30 um high. The partition's
+obstruction lies 0.60 um below it.

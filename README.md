@@ -208,9 +208,13 @@ Closed:
   top; record x02). The detailed router narrows a rule's wire to minimum
   width near its pins, and the installed OpenROAD cannot turn that off, so
   each of the four reached its pin with 2 to 2.5 um of 0.20 um Metal4.
-  The landing replaces that lead with the rule's width straight from the
-  pin, where the partition's abstract keeps its Metal4 obstruction at least
-  the rule's spacing away. While the trunk session routes, Metal4 and
+  The landing replaces that lead with the rule's width from the
+  partition's edge, 0.2 um into the pin, where the partition's abstract
+  keeps its Metal4 obstruction at least the rule's spacing away; the
+  partition's own trunk covers the pin's inner 0.3 um, and a landing drawn
+  from the pin's access point left a 0.17 um notch beside the pin (M4.b,
+  8 markers in probe p2's sign-off DRC; commit f3dc0b5, record x02,
+  section 5). While the trunk session routes, Metal4 and
   Metal5 are blocked from each partition's edge to 3 um above it, but over
   its clock pin, so that no trunk takes the access of the partition's
   signal pins (run g22 stopped on that; probe p2 routes clean with it).
