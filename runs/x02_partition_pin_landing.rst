@@ -191,3 +191,31 @@ The landing now starts at the partition's edge (commit f3dc0b5): its first
 point is the pin's outer end (1,543.00 um), so its wide metal reaches
 0.20 um into the pin, and the notch is 0.30 um high. The partition's
 obstruction lies 0.60 um below it.
+
+Probe p3 checked the change on the same partition: a clone of commit
+f3dc0b5 with a copy of p2's build folder (the stage stamps rewritten for
+``flow/trunk_route.tcl`` and the partition's files dated before the top's,
+so that the top alone ran again from its global route), ``THREADS=7``,
+beside run g24.
+
+==========================  ====================================================
+Step                        Result
+==========================  ====================================================
+trunk session               4 landed, each from the partition's edge, for
+                            ``net6873``: Metal4 at 0.40 um from (255.36,
+                            1,543.00) to (255.36, 1,544.76), then the rule's
+                            paths (159 s)
+signal session              0 violations (944 s)
+ECO                         every trunk routed; signal pass and three antenna
+                            rounds (7, 2 and 2 nets) each with 0 violations
+GDS stage                   layer-by-layer count: no gate shape flagged;
+                            stage timing setup +0.290 ns, hold +0.104 ns
+trunk check on              port clk: 160 trunk nets, 0 with exceptions;
+``9_final.odb``             port pclk: 59 trunk nets, 0 with exceptions
+top sign-off                ``SIGNOFF PASS moose_tdl: 30 passed``, DRC 3 of 3
+                            items (2,310 s); setup +0.28997 ns, hold
+                            +0.072574 ns
+==========================  ====================================================
+
+Sign-off ran without ``--record`` and beside g22's partition run, so it
+is a probe, not a sign-off of the commit; run g24 is that.
