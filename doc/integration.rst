@@ -502,6 +502,15 @@ is read optimistically by up to that much.
 12 Sign-off status
 ==================
 
+Commit f3dc0b5 is signed off by run g24, ``make signoff`` in one go from a
+clean checkout (record g24): the partition passes sign-off with setup
++0.141 ns and hold +0.022 ns, the top with setup +0.290 ns and hold
++0.073 ns, and the flat checks over both levels pass (setup +0.141 ns,
+hold +0.028 ns, clock skew 0.554 ns and insertion 4.731 ns at slow aged).
+Its hand-off folders hold a trunk report of every clock tree of the level
+(``clk`` and ``pclk`` at the top), none with an exception. The release
+bars were not run on its layouts, so it is not a tagged release.
+
 Release 1.1 is the layout of run g19, ``make signoff`` in one go from a
 clean checkout of commit 7d00277 (record g19). The partition ``tdl_path``
 and the top ``moose_tdl`` pass sign-off (partition setup +0.140 ns, hold

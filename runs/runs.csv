@@ -108,3 +108,4 @@ r1,2026-12-23,e7120e5 (release 1.1 flow and mended check) on g22's routed partit
 p2,2026-12-23,04cf33c (pin-row blockages) then 7a81d12 on g22's build folder,moose_tdl,top from g22's global route through ECO and GDS; top sign-off without --record: 29 passed and drc failed (M4.b: 8 markers; a 0.17 um notch beside each partition clock pin between the landing and the partition's trunk; record x02 section 5); trunk check clk 160 and pclk 59 trunk nets without exception,0.290,0.000,0.073,0,8,6793298
 g23,2026-12-23,7a81d12,both,make signoff (one go) stopped by hand in the partition's GDS stage (1.6 h) once probe p2 had shown the top's M4.b failure at the same flow; no result,not run,not run,not run,0,not run,not run
 p3,2026-12-24,f3dc0b5 on a copy of p2's build folder,moose_tdl,top from its global route with the landing from the partition's edge through ECO and GDS; top sign-off without --record: SIGNOFF PASS (30 passed; DRC clean); trunk check clk 160 and pclk 59 trunk nets without exception (record x02 section 5),0.290,0.000,0.073,0,0,6793298
+g24,2026-12-24,f3dc0b5,both,make signoff (one go): SIGNOFF PASS at both levels with --record and every own check; trunk reports tdl_path clk 728 and moose_tdl clk 160 and pclk 59 trunk nets without exception; top stages 2_floorplan to 8_route_trunks overwritten by a make by hand during the top's sign-off and made again byte-identical to g22's before the own checks read them (record g24 section 4),0.141,0.000,0.022,0,0,1343286

@@ -18,48 +18,37 @@ specification, section 6.2 (`doc/img/tdl_path_final.png`, also from g19).
 Pictures are written by `flow/image.tcl` and reduced with ImageMagick
 (720 and 800 px, 256 colours).
 
-**Status: release 1.1 is run g19: `make signoff SIGNOFF_THREADS=8` in one
-go from a clean clone of commit 7d00277 (empty build folder, empty HOME),
-which gives SIGNOFF PASS at both levels with `--record` (28 and 29 checks)
-and passes every own check of `make signoff`: the layer-by-layer antenna
-count on both levels' GDS, flat timing and flat clock over both levels,
-utilization, trunk reports without exception, scan shift, four-state, the
-hand-off views and the abstract check (record g19).** `signoff run signoff/LEVEL.toml --release -j 4` on g19's layouts, from
-the working checkout at commit 15d4467, which empties the pending list, gives
-SIGNOFF PASS with 30 checks at `tdl_path` and 31 at `moose_tdl` (lock and
-record among them).
-The tag `v1.1` marks the commit that records it; its flow, RTL,
-constraints and sign-off configurations are those of 7d00277. Run g20,
-the same `make signoff` in a second clean clone of 7d00277, passed in the
-same way with the same figures, and every netlist, database, DEF, SPEF,
-GDS, LEF and Liberty file of both levels and of both hand-off folders
-came out byte-identical to g19's (123 files, write times aside; record
-g20). The design is therefore signed off at release 1.1: SIGNOFF PASS at
-both levels, every own check and the release bars pass, and the one-go
-run repeats. What is still open, none of it a sign-off miss, is listed under
-"Closed and open" below. Commits after the tag add the stage checksum
-script, change the trunk check of `make signoff` and the top's trunk
-session (below), and change no RTL, constraint or sign-off configuration;
-the figures of the table below are release 1.1's (run g19).
+**Status: the current commit is signed off by run g24: `make signoff
+SIGNOFF_THREADS=8` in one go from a clean clone of commit f3dc0b5 (empty
+build folder, empty HOME), which gives SIGNOFF PASS at both levels with
+`--record` (28 and 29 checks) and passes every own check of `make
+signoff`: the layer-by-layer antenna count on both levels' GDS, flat
+timing and flat clock over both levels, utilization, trunk reports of
+every clock tree without exception (`tdl_path`: clk 728 trunk nets;
+`moose_tdl`: clk 160 and pclk 59), the bad-input cases of `make
+test-checks`, scan shift, four-state, the hand-off views and the abstract
+check (13,497 s; record g24).** Commits after f3dc0b5 change only records
+and documents. While the run's top sign-off was under way, a make of the
+top's picture, started by hand in the run's build folder without the
+run's settings, laid out the top again from its floorplan to its trunk
+session over the run's files; the final databases, GDS, SPEF and
+netlists that sign-off read were not touched. Those stages were made
+again with the run's settings before the own checks read them, and came
+out byte-identical to the same stages of run g22; the top's trunk report
+read the global route's log while it was being written again, and run
+again on the finished log it reads the same (record g24, section 4). The release bars were not run on g24's layouts, and no
+tag marks them.
 
-**Open since release 1.1, and not signed off at the current commit:** the
-trunk check of `make signoff` read the `clk` tree alone. It now reads every
-clock tree of each level and the nets into the partition clock pins
-(commit e7120e5), and on probe p1 it found those four nets narrowed to
-0.20 um on Metal4 at the pins; the flow now lands them at the rule's width
-(commits 7c07ee0 and c63db68, record x02). Run g22, the one-go `make
-signoff` of c63db68 on the machine that replaced g19's, failed (record
-g22): the partition passes sign-off (28 checks; setup +0.141 ns, hold
-+0.022 ns) and its own checks, but on this machine the flow gives another
-partition tree than g19's, and with it the top's trunk session laid a
-trunk along u_path1's pin row, so the top's signal session left 4 markers
-at two partition pins. Release 1.1's own flow (probe r1) fails in the
-same way on that partition. The trunk session now keeps the trunks off
-each partition's pin row, and on g22's global route the top routes
-without a marker and with no trunk exception at either clock port (probe
-p2, record x02). No one-go `make signoff` of the current commit has run,
-so the trunk items, the mended check on a full layout and the top's
-sign-off on this machine are open.
+Release 1.1 (tag `v1.1`) is run g19, the same one-go run of commit 7d00277
+on the machine that this one replaced: SIGNOFF PASS at both
+levels (28 and 29 checks), every own check of that commit, and the release
+bars (30 and 31 checks, from commit 15d4467). Run g20 repeated it with
+byte-identical files (records g19 and g20). Its trunk figures are of the
+`clk` tree alone: the trunk check of that commit read neither the `pclk`
+tree nor the nets into the partition clock pins, which its flow left as
+0.20 um Metal4 at the pins (record x02). On this machine the same flow
+gives another partition clock tree than g19's (record g22), and with it
+release 1.1's flow leaves 4 markers at the top (probe r1).
 
 Release 1.0 passes sign-off and its release bars at both levels (run g09:
 SIGNOFF PASS, 28 and 29 checks with `--record`, setup +0.153 and +0.312 ns,
@@ -69,7 +58,7 @@ off in release 1.0: the layer-by-layer antenna count on the GDS flags two
 nets in the partition, so in each of its four copies (224.5 on a tied SRAM
 input and 201.0 on an east-column net), and its hand-off LEFs carry no
 antenna figures. Both are answered in later commits (records a03 and a04),
-which no full `make signoff` has yet passed.
+and release 1.1 (run g19) passes with both.
 
 **RTL freeze** is declared at commit 6594d98: no later commit changes a file
 under `rtl/`. The layout uses the outline that the frozen RTL's measured
@@ -80,32 +69,33 @@ partition and 3,686 x 1,843 um for the die (specification, sections 6.1 to
 ## Targets and results
 
 The table below compares the specification's targets with the measured
-figures of run g19 (`make signoff` in one go at commit 7d00277, both
-levels signed off with `--record` inside it; record g19), the layouts of
-release 1.1. Run g20 repeated that run in a second clean clone and gave
-the same figures and byte-identical files (record g20). Release 1.0's figures are those of run g09 (record g09).
+figures of run g24 (`make signoff` in one go at commit f3dc0b5, both
+levels signed off with `--record` inside it; record g24). The release bars
+were last run on release 1.1's layouts (run g19, record g19); release
+1.0's figures are those of run g09 (record g09).
 Every run is listed in `runs/runs.csv`, and each record named in the last
 column is in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.140 ns; moose_tdl +0.261 ns (both pass) | g19 |
-| Hold at `fast_1p32V_m40C` (min RC), kit's cell view with pin capacitance ranges | 50 ps uncertainty | tdl_path +0.025 ns; moose_tdl +0.080 ns | g19 |
-| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g19 |
-| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g19 |
-| Partition utilization | 52% (50% to 54%) | 52.1% of the core less macros and halos (`scripts/utilization.py`) | g19 |
-| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g19 |
-| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.639 ns at slow and 0.416 ns at fast over 7,296 sinks, insertion 4.797 ns (pass) | g19 |
-| Flat timing across the hierarchy | no negative slack | setup +0.140 ns in func, +4.624 ns in shift; hold +0.025 ns (pass) | g19 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | open: g19's counts (tdl_path 755, moose_tdl 130 trunk nets, no exception) are of the `clk` tree alone, without the `pclk` tree and the four nets into the partition clock pins; the check that reads them all has not yet run on a full layout | g19 |
-| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels (sign-off) | g19 |
-| Static IR drop | 1.25% per level | both levels pass | g19 |
-| DRC, LVS, antennas (sign-off) | no violation | both levels clean | g19 |
-| Antennas, layer by layer on the GDS (own check) | ratio 200 | no gate flagged at either level (partition after one repair round, top without one) | g19 |
-| Release bars | nothing open | SIGNOFF PASS, 30 checks (tdl_path) and 31 (moose_tdl) | g19 |
+| Core clock, setup at `slow_1p08V_125C_aged` (max RC) | 8.51 ns (117.5 MHz) | tdl_path +0.141 ns; moose_tdl +0.290 ns (both pass) | g24 |
+| Hold at `fast_1p32V_m40C` (min RC), kit's cell view with pin capacitance ranges | 50 ps uncertainty | tdl_path +0.022 ns; moose_tdl +0.073 ns | g24 |
+| Latency at zero delay | at most 15 cycles | 14 cycles | bench `workload`, g24 |
+| Throughput | 1 vector per cycle | 1.000 vectors per cycle | bench `workload`, g24 |
+| Partition utilization | 52% (50% to 54%) | 52.0% of the core less macros and halos (`scripts/utilization.py`) | g24 |
+| Die area (goal) | 1,343,286 um2 partition, 6,793,298 um2 top | partition 1,343,286 um2; top 6,793,298 um2 (both pass) | g24 |
+| Clock skew and insertion, flat over both levels | 0.7 ns, 5.1 ns | skew 0.554 ns at slow and 0.339 ns at fast over 7,296 sinks, insertion 4.731 ns (pass) | g24 |
+| Flat timing across the hierarchy | no negative slack | setup +0.141 ns in func, +4.356 ns in shift; hold +0.028 ns (pass) | g24 |
+| Clock trunks | Metal4 and Metal5, double width and spacing | tdl_path: clk 728 trunk nets; moose_tdl: clk 160 and pclk 59 trunk nets, the four nets into the partition clock pins among the clk count; no exception (pass) | g24 |
+| Electrical limits | 0.9 ns data slew, 0.4 ns clock slew, fanout 8 | every item passes at both levels (sign-off) | g24 |
+| Static IR drop | 1.25% per level | both levels pass | g24 |
+| DRC, LVS, antennas (sign-off) | no violation | both levels clean | g24 |
+| Antennas, layer by layer on the GDS (own check) | ratio 200 | no gate flagged at either level, neither needing a repair round | g24 |
+| Release bars | nothing open | not run on g24's layouts; on release 1.1's, SIGNOFF PASS, 30 checks (tdl_path) and 31 (moose_tdl) | g19 |
 
 The worst setup and hold path of each level and of the flat check, what
-limits each and what would be tried next, are in record g19, section 4.
+limits each and what would be tried next, are in record g19, section 4,
+for release 1.1's layouts; they were not read again on g24's.
 
 ## Closed and open
 
@@ -218,14 +208,16 @@ Closed:
   Metal5 are blocked from each partition's edge to 3 um above it, but over
   its clock pin, so that no trunk takes the access of the partition's
   signal pins (run g22 stopped on that; probe p2 routes clean with it).
-  Neither has yet run in a one-go `make signoff`.
+  Run g24 passes sign-off with both in one go.
 - The trunk report (`make trunks`, and `LEVEL_trunks.rpt` in each hand-off
   folder) walks the tree of every clock port of the level (`clk`, and
   `pclk` at the top) and counts a net into a partition clock pin as a
   trunk; it fails on a trunk segment off Metal4 and Metal5 away from its
   pins or narrower than double width on them. `make test-checks` sees it
   fail on two damaged copies of the routed top, a `pclk` trunk with 20 um
-  of Metal3 and one with 20 um of single-width Metal4 (record x02).
+  of Metal3 and one with 20 um of single-width Metal4 (record x02). On
+  run g24's layouts it reads 728 clk trunk nets in the partition and 160
+  clk and 59 pclk trunk nets at the top, none with an exception.
 - The ECO stage repairs setup and the electrical limits with the slow corner
   alone, then hold and the electrical limits again with both corners loaded
   and a 0.1 ns setup margin, so that no hold buffer breaks setup at slow. It
