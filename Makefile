@@ -423,12 +423,14 @@ CI_THREADS   ?= 6
 
 .PHONY: test-stage-sums stage-sums
 .PHONY: test test-model test-grade test-four-state test-bench test-flow test-early test-floorplan test-scan test-pins
+.PHONY: test-taps test-taps-2 test-taps-3 test-taps-fault-2 test-taps-fault-3
 .PHONY: test-bench-tdl_path test-bench-moose_tdl
 
 test:
 	$(MAKE) --no-print-directory test-model test-grade test-four-state test-level-env test-antenna-strict test-stage-sums
 	$(MAKE) --no-print-directory -j 3 test-bench-tdl_path test-bench-moose_tdl test-flow
 	$(MAKE) --no-print-directory -j 3 test-early test-floorplan test-scan test-pins
+	$(MAKE) --no-print-directory -j 4 test-taps
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -460,6 +462,17 @@ test-flow:
 test-early:
 	signoff run signoff/tdl_path.toml --early build/flow/tdl_path/5_scan.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/tdl_path-early
 	signoff run signoff/moose_tdl.toml --early build/flow/moose_tdl/5_scan.odb -D partition_views=5_abstract -j $(SIGNOFF_JOBS) --out $(CI_OUT)/moose_tdl-early
+
+# The top's bench with the four paths at TAPS 2 and at TAPS 3, the accepted
+# lengths other than the design's, and the same with the filter's width fault
+# built in, which a run must catch
+test-taps: test-taps-2 test-taps-3 test-taps-fault-2 test-taps-fault-3
+
+test-taps-2 test-taps-3:
+	$(PYTHON) scripts/taps_bench.py --taps $(@:test-taps-%=%) --threads 2 --out build/taps_bench/$(@:test-taps-%=%)
+
+test-taps-fault-2 test-taps-fault-3:
+	$(PYTHON) scripts/taps_bench.py --taps $(@:test-taps-fault-%=%) --fault fir_width --threads 2 --out build/taps_bench/fault-$(@:test-taps-fault-%=%)
 
 # Every chain of both levels shifts its patterns through unchanged
 test-scan:

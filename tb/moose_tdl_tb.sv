@@ -10,8 +10,9 @@ module moose_tdl_tb;
   // Constants
   // ---------------------------------------------------------------------------
 
-  // TAPS follows the default of tdl_path, which the sizing run may change.
-  localparam int  TAPS           = 1;
+  // TAPS follows the default of tdl_path. The sign-off bench runs at that
+  // default; scripts/taps_bench.py sets it, with the paths, to 2 and 3.
+  parameter  int  TAPS           = 1;
   localparam int  LATENCY        = 14;
   localparam int  MAX_DELAY      = 2039;
   localparam int  HISTORY        = 2048;
