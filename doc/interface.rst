@@ -480,7 +480,10 @@ Port              Dir    Width  Description
 ================  =====  =====  ================================================================
 
 The parameter ``TAPS`` (1, 2 or 3) sets the filter length. Its default, 1, is
-the design value, and it is never overridden at instantiation.
+the design value, and it is never overridden at instantiation. The top's
+testbench runs the partitions at each length: at 1 as built, and at 2 and 3
+in a copy of the top, made for the test, whose four instances set the
+length (``make test-taps``).
 
 8.2 Behaviour at the pins
 -------------------------

@@ -27,8 +27,11 @@ timing and flat clock over both levels, utilization, trunk reports of
 every clock tree without exception (`tdl_path`: clk 728 trunk nets;
 `moose_tdl`: clk 160 and pclk 59), the bad-input cases of `make
 test-checks`, scan shift, four-state, the hand-off views and the abstract
-check (13,497 s; record g24).** Commits after f3dc0b5 change only records
-and documents. While the run's top sign-off was under way, a make of the
+check (13,497 s; record g24).** Commits after f3dc0b5 change only records,
+documents and tests. The one file among them that sign-off reads is the
+testbench, whose `TAPS` is now a parameter with the same default, 1, for
+`make test-taps` (commit fe20239); CI runs its bench, coverage and mutants
+checks at both levels. While the run's top sign-off was under way, a make of the
 top's picture, started by hand in the run's build folder without the
 run's settings, laid out the top again from its floorplan to its trunk
 session over the run's files; the final databases, GDS, SPEF and
@@ -133,6 +136,18 @@ Closed:
   the routed database and fails on a copy with one figure damaged. With
   them the top keeps a diode beside 412 of the 1,532 partition pins, those
   whose own metal calls for one (record a03).
+- The filter lengths that the design does not build are tested: `make
+  test-taps` (`scripts/taps_bench.py`, commit fe20239) writes under
+  `build/` a copy of the top whose four path instances set `TAPS` to 2 or
+  3, builds the top's bench with its own `TAPS` set to the same, and runs
+  the bench's twelve runs. All pass at both lengths. With the filter's
+  output width taken from the wrong length built in (`rtl/tdl_fir.sv`,
+  line 8, `TAPS == 2` in place of `TAPS == 3`), all twelve runs fail at
+  both lengths, and `make test` requires that they do. At `TAPS` 1, the
+  design's value, that line gives 12 either way, so no output of the design
+  as built can show it: the same fault at `TAPS` 1 passes all twelve runs
+  (`scripts/taps_bench.py --taps 1 --fault fir_width`, run by hand at
+  fe20239).
 - The mutant that inverts `u_commit.load` for the ramp field is caught: in
   test mode the open clock gates reload the pending set between the last
   two `clk` edges before a commit's load, and part `open_gates` of the
@@ -384,7 +399,9 @@ at both levels, the flow through placement and scan stitching of `tdl_path`
 and then `moose_tdl` (on the placed partition's views), `signoff run
 --early` on both stitched databases, the floorplan check on both levels and
 on a damaged copy of each, the pin tables against both stitched levels and
-against damaged tables, and the scan shift simulation of both levels. It
+against damaged tables, the scan shift simulation of both levels, and the
+top's bench with the four paths at `TAPS` 2 and 3 and, as its bad input,
+with the filter width fault that every run must catch (`make test-taps`). It
 took 17 minutes in a clean clone with an empty HOME (commit 04cf33c,
 `.ci/run`, 1,005 s), with probe p2's ECO beside it.
 
@@ -458,7 +475,7 @@ machine), so `FLOW_HOME` must be set for any stage from detailed routing on.
 | `model/` | bit-exact Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD and Yosys stages from synthesis to GDS, settings by level, own checks (`checks.mk`) |
-| `scripts/` | grade set-up, floorplan and scan target check, scan shift and four-state simulation, trunk report, flat timing and clock, utilization, abstract check, antenna count, stage checksums |
+| `scripts/` | grade set-up, floorplan and scan target check, scan shift and four-state simulation, the bench at other filter lengths, trunk report, flat timing and clock, utilization, abstract check, antenna count, stage checksums |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | design descriptions read by `signoff` |
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
