@@ -402,8 +402,8 @@ on a damaged copy of each, the pin tables against both stitched levels and
 against damaged tables, the scan shift simulation of both levels, and the
 top's bench with the four paths at `TAPS` 2 and 3 and, as its bad input,
 with the filter width fault that every run must catch (`make test-taps`). It
-took 17 minutes in a clean clone with an empty HOME (commit 04cf33c,
-`.ci/run`, 1,005 s), with probe p2's ECO beside it.
+took 9 minutes in a clean clone with an empty HOME (commit fe20239,
+`.ci/run`, 512 s, with nothing else running).
 
 The flow stages run per level, each keeping its database under
 `build/flow/LEVEL/`: `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
