@@ -28,10 +28,10 @@ every clock tree without exception (`tdl_path`: clk 728 trunk nets;
 `moose_tdl`: clk 160 and pclk 59), the bad-input cases of `make
 test-checks`, scan shift, four-state, the hand-off views and the abstract
 check (13,497 s; record g24).** Commits after f3dc0b5 change only records,
-documents and tests. The one file among them that sign-off reads is the
-testbench, whose `TAPS` is now a parameter with the same default, 1, for
-`make test-taps` (commit fe20239); CI runs its bench, coverage and mutants
-checks at both levels. While the run's top sign-off was under way, a make of the
+documents and tests. Among them, the testbench's `TAPS` is now a
+parameter with the same default, 1, for `make test-taps` (commit fe20239);
+CI runs the bench, coverage and mutants checks on it at both levels, and
+they passed in the clean-clone run of fe20239. While the run's top sign-off was under way, a make of the
 top's picture, started by hand in the run's build folder without the
 run's settings, laid out the top again from its floorplan to its trunk
 session over the run's files; the final databases, GDS, SPEF and
